@@ -10,32 +10,32 @@ ports and in the registers. It is written to verify from.
 Ports
 -----
 
-======================  =====  ==========  ====  ==============================================
-Port                    Dir    Clock       Edge  Function
-======================  =====  ==========  ====  ==============================================
-``clk_core``            in     \-          west  Core clock, 909 ps
-``rst_core_n``          in     async       west  Core reset, active low
-``ring_frame[47:0]``    in     clk_core    west  Ring decisions, ring p is ``ring_frame[2p+1:2p]``
-``ring_valid``          in     clk_core    west  Frame present in this cycle
-``idx_value[41:0]``     out    clk_core    east  Shell index, zero unless ``idx_valid``
-``idx_overflow``        out    clk_core    east  Frame was over the bound, zero unless ``idx_valid``
-``idx_valid``           out    clk_core    east  Index present in this cycle
-``pclk``                in     \-          south APB clock, 10 ns, asynchronous to ``clk_core``
-``presetn``             in     async       south APB reset, active low
-``paddr[11:0]``         in     pclk        south Byte address, bits 1:0 are ignored
+======================  =====  ==========  =====  ==============================================
+Port                    Dir    Clock       Edge   Function
+======================  =====  ==========  =====  ==============================================
+``clk_core``            in     \-          west   Core clock, 909 ps
+``rst_core_n``          in     async       west   Core reset, active low
+``ring_frame[47:0]``    in     clk_core    west   Ring decisions, ring p is ``ring_frame[2p+1:2p]``
+``ring_valid``          in     clk_core    west   Frame present in this cycle
+``idx_value[41:0]``     out    clk_core    east   Shell index, zero unless ``idx_valid``
+``idx_overflow``        out    clk_core    east   Frame was over the bound, zero unless ``idx_valid``
+``idx_valid``           out    clk_core    east   Index present in this cycle
+``pclk``                in     \-          south  APB clock, 10 ns, asynchronous to ``clk_core``
+``presetn``             in     async       south  APB reset, active low
+``paddr[11:0]``         in     pclk        south  Byte address, bits 1:0 are ignored
 ``psel``                in     pclk        south
 ``penable``             in     pclk        south
 ``pwrite``              in     pclk        south
 ``pwdata[31:0]``        in     pclk        south
-``pstrb[3:0]``          in     pclk        south Must be 4'b1111 on a write
-``pprot[2:0]``          in     pclk        south Ignored
-``prdata[31:0]``        out    pclk        south Zero outside the access phase of a read
-``pready``              out    pclk        south Low outside the access phase
-``pslverr``             out    pclk        south Low unless ``pready`` is high
-``scan_en``             in     both        south Scan shift enable, 0 in functional mode
-``scan_in[8:0]``        in     both        south Chains 0 to 7 in ``clk_core``, 8 in ``pclk``
-``scan_out[8:0]``       out    both        south Chain outputs, 0 in the RTL
-======================  =====  ==========  ====  ==============================================
+``pstrb[3:0]``          in     pclk        south  Must be 4'b1111 on a write
+``pprot[2:0]``          in     pclk        south  Ignored
+``prdata[31:0]``        out    pclk        south  Zero outside the access phase of a read
+``pready``              out    pclk        south  Low outside the access phase
+``pslverr``             out    pclk        south  Low unless ``pready`` is high
+``scan_en``             in     both        south  Scan shift enable, 0 in functional mode
+``scan_in[8:0]``        in     both        south  Chains 0 to 7 in ``clk_core``, 8 in ``pclk``
+``scan_out[8:0]``       out    both        south  Chain outputs, 0 in the RTL
+======================  =====  ==========  =====  ==============================================
 
 Neither stream has backpressure. Every output is driven from a register.
 
@@ -74,7 +74,10 @@ and value v is at word
 
 ``word = 72*s + 3*r + (v - 1)``
 
-so words 3 to 215 are used. Each table word holds the entry in bits 41:0.
+so the datapath reads words 3 to 215, and only entries with ``r >= v``.
+Firmware loads the 216 words 0 to 215 of every bank, and the entries with
+``r < v`` are loaded but never read. Each table word holds the entry in
+bits 41:0.
 Bits 63:42 are written as zero and never read back. Firmware loads all 1,728
 entries once. The table does not depend on ``B``.
 
@@ -97,7 +100,9 @@ can come in consecutive cycles when a frame waited for an older one.
 Latency is counted in ``clk_core`` edges, from the edge that accepts the
 frame to the edge that loads the output register (``idx_valid`` is high in
 the cycle after that edge). A frame with 23 non-zero rings and no bank
-conflict takes 34. No frame takes more than 36 when no bank conflict occurs.
+conflict takes 34. No frame takes more than 36 when no bank conflict occurs,
+and this includes frames over the bound and frames with no non-zero ring,
+which make no table read.
 Bank conflicts delay an index but never its order, and one frame every 4
 cycles is sustained for every mix of frames at any ``LANES`` from 12 to 20.
 
@@ -153,7 +158,7 @@ A table write stores ``{TABLE_DATA_HI, TABLE_DATA_LO}`` at ``TABLE_ADDR``.
 A table read loads the word's bits 41:0 into ``TABLE_DATA_HI`` and
 ``TABLE_DATA_LO``. After each table access that completes without error,
 ``TABLE_ADDR`` increments by one, carrying from the word field into the
-bank field. Word addresses 216 to 255 exist and can be written and read.
+bank field, and wraps from 0x7FF to 0. Word addresses 216 to 255 exist and can be written and read.
 Reads of registers are always allowed, as are writes of ``CTRL``,
 ``TABLE_ADDR`` and the data registers.
 
@@ -184,7 +189,8 @@ Clearing rate_err
 
 ``STATUS.rate_err`` is kept in the core and set on each dropped frame. A
 write of 1 to ``STATUS`` bit 1 clears it through the handshake, at any time
-outside core reset. When a frame is dropped in the same cycle as the clear,
+outside core reset. A write of ``STATUS`` with bit 1 at 0 completes at once,
+with no handshake, and changes nothing. When a frame is dropped in the same cycle as the clear,
 the bit stays set. After the clearing transfer completes, ``STATUS`` reads
 ``rate_err`` as 0 unless a frame was dropped since.
 
@@ -206,7 +212,8 @@ and withdraws its request before the core leaves reset.
 * ends so that a frame presented at the third rising edge of ``clk_core``
   after the pin rises is accepted, when ``CTRL.run`` is 1.
 * keeps the table contents and every ``pclk`` register.
-* is seen by the ``pclk`` side as ``STATUS.core_reset`` two to three ``pclk``
+* is seen by the ``pclk`` side, which synchronizes the ``rst_core_n`` pin
+  itself, as ``STATUS.core_reset`` two to three ``pclk``
   edges after the pin changes. Table accesses and clears are refused while
   it reads 1.
 
@@ -216,9 +223,10 @@ and withdraws its request before the core leaves reset.
   sets every register to its reset value. ``CTRL.run`` becomes 0, so the core
   drains and holds. Frames in flight complete with the bound that they were
   accepted with.
-* resets the ``pclk`` view of ``STATUS`` to 0. ``STATUS.held`` reads 1 again
-  from the fifth rising edge of ``pclk`` after the pin rises, so a ``BOUND``
-  or table access that completes before that edge ends with ``PSLVERR``.
+* resets the ``pclk`` view of ``STATUS`` to 0. When the core has become
+  held by then, ``STATUS.held`` reads 1 again from the fifth rising edge of
+  ``pclk`` after the pin rises. A ``BOUND`` or table access that completes
+  before that edge ends with ``PSLVERR``.
 * ends so that the first transfer with its setup phase at the third rising
   edge of ``pclk`` after the pin rises is served.
 * lets a table write whose request the core has already seen complete.
