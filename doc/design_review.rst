@@ -1,0 +1,113 @@
+Design review of smd_slice
+==========================
+
+Before design work the plan was worked through with concrete cases: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. Only
+faults shown by a failing case were kept. Each was fixed in the plan, and
+each has a test or run that covers it. Later changes to the architecture
+are reviewed the same way and added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - From a random power-up state with ``rst_core_n`` low, the lane enables
+       clear and every lane clock gate closes before a reset edge reaches the
+       lane. The lane keeps random request and result-valid bits, so it can
+       request a bank and ``idx_valid`` can rise with no frame sent.
+     - High
+     - The synchronized core reset is ORed into every clock gate's enable.
+       The minimum reset length covers the synchronizer, the gate's latch and
+       one reset edge with every gate open.
+     - Four-state run after reset from X (xcheck), ``both_reset`` from a
+       random start state
+   * - 2
+     - With ``CTRL.run`` 1 and ``BOUND`` 15, ``presetn`` alone sets ``BOUND``
+       to 23 while the core, not yet seeing run low, still samples it without
+       a synchronizer. Mixed bits read 7 or 31, and r = 31 addresses word 95,
+       past the slot's last word 71.
+     - High
+     - The core keeps its own copy of ``BOUND``, loaded only while held, and
+       frames complete with the bound they were accepted with. The ``pclk``
+       view of the held state resets to not held.
+     - ``apb_reset``
+   * - 3
+     - A ``BOUND`` or table write in the transfer right after ``CTRL.run``
+       rises passes while the held synchronizer still reads 1, and lands
+       about 19 core cycles into traffic. Separately, with held counting only
+       lanes and the reorder buffer, an all-zero frame at cycle 0 and a
+       23-ring frame at cycle 4 with run seen low at cycle 5 let held pulse
+       at cycle 7 while the second frame is still in the input stage.
+     - Medium
+     - The core is held only when run is seen low and every stage from the
+       input stage to the output register is empty, and stays held until run
+       is seen high. ``BOUND`` and table accesses need run 0, held 1 and the
+       core out of reset, and the core side refuses a table access unless
+       held.
+     - ``runstop``
+   * - 4
+     - A dropped frame is a single 909 ps event, which a two-flop ``pclk``
+       synchronizer catches about 9% of the time. A sticky bit kept in the
+       core instead could not be cleared from ``pclk``.
+     - Low
+     - ``rate_err`` is sticky in the core and crosses as a level. Its clear
+       travels on the four-phase table handshake.
+     - ``rate``
+   * - 5
+     - The lane margin was taken from dense streams alone (at most 7
+       conflicts). At bound 23 with every non-zero ring of value 1 and frames
+       4 cycles apart, the masks 0xdfffff, 0x7d55bb, 0xfffddb, 0xfdd5f8,
+       0xff9f55 and 0xaa9110 make the sixth frame lose 17 arbitrations, which
+       added to the dense frame's 29 cycles would leave 1 cycle at 12 lanes.
+     - Low
+     - The plan bounds lane occupancy, not conflicts. The occupancy search
+       over dense, sparse and mixed streams found 37 cycles at worst at 12,
+       16 and 20 lanes, 11 cycles inside the 48 at 12 lanes.
+     - ``witness``, the occupancy search and its worst stream, model unit
+       tests
+   * - 6
+     - An outline of 165 x 175 um (28,875 um2) gives 43.7% with 7,000 um2 of
+       cells and 5,618 um2 of SRAM, and 38% to 43% with the kit's real cell
+       sizes, so zero overflow would be shown at the wrong utilization.
+     - Low
+     - The core area is derived from the synthesized area as
+       (cells + 5,618 um2) / 0.46, keep-out included, at height over width
+       1.0 to 1.2, about 161 x 170 um on the first estimate.
+     - The floorplan check of the placed design
+   * - 7
+     - After ``presetn`` alone, firmware writes ``CTRL.run`` 1 again before
+       the core has drained. The core sees run low and then high, never
+       becomes held, never copies ``BOUND``, and keeps computing with the old
+       bound while ``BOUND`` reads its new value.
+     - High
+     - A draining core ignores run until it is held, and it copies ``BOUND``
+       on every edge while held, so it always takes the current ``BOUND``
+       before its next frame. The core is held after a core reset and copies
+       ``BOUND`` before the first frame.
+     - ``apb_reset``, ``core_reset``
+   * - 8
+     - A core reset of about 4 core cycles ends before the ``pclk`` side has
+       seen it and withdrawn a pending table request. The core leaves reset,
+       sees the request and writes the word, while the ``pclk`` side has
+       already ended the transfer with ``PSLVERR``.
+     - Medium
+     - Each reset must stay low for at least 8 ``pclk`` periods and 8
+       ``clk_core`` periods. The interface states that a table write cut off
+       by a core reset may already have changed its word.
+     - ``core_reset``
+
+The index arithmetic (N(24, 23) = 3,034,687,817,460 fits in 42 bits, the
+largest entry is 2,744,179,156,984, and the index is an exact lexicographic
+rank), the word range 3 to 215, the 34-edge latency, the one-cycle grant
+loop, in-order output, the pin counts and pitches on each edge, the SRAM pin
+access on M4 and the register-to-register budgets at SS were recomputed and
+found sound. The index output is the tightest port path, because the clock
+enters on the west and the output register sits on the east, and it is
+watched from the first placement.

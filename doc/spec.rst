@@ -1,0 +1,497 @@
+Specification of smd_slice
+==========================
+
+``smd_slice`` is one shell-mapping dematcher slice of the coherent DSP, which
+carries 40 of them. It takes a frame of 24 hard ring decisions (2 bits per
+ring) every 4 cycles of ``clk_core`` at 1.1 GHz, looks up one table entry for
+each non-zero ring, adds the entries into the frame's 42-bit shell index and
+returns the indices in frame order to the FEC de-interleaver. That is
+6.6 G rings/s per slice. The block is hardened flat in ASAP7, with about
+50,000 placed cells and eight 256x64 SRAMs (``fakeram_256x64``).
+
+The ports, the registers, the firmware sequence rules and the reset timing
+seen from outside are given in Interface of smd_slice, which binds the RTL
+and the testbench. This page is the design behind that interface. Where the
+two differ, the interface page wins and this page is corrected.
+
+Function
+--------
+
+Ring p (0 to 23) is ``ring_frame[2p+1:2p]`` with value v[p] from 0 to 3, and
+ring 0 is the most significant ring of the order. For the weight bound B
+(0 to 23), a frame is in bound when its ring values add up to at most B.
+Each non-zero ring has the remaining weight
+
+    r[p] = B - (v[0] + ... + v[p-1])
+
+and the index is the sum, over the non-zero rings, of the table entry
+T[p][r[p]][v[p]]. The table holds cumulative tail counts:
+
+    T[p][r][v] = N(23-p, r) + N(23-p, r-1) + ... + N(23-p, r-v+1)
+
+where N(k, w) counts the sequences of k rings with a total weight of at most
+w (N(0, w) = 1 for w >= 0, and N(k, w) = 0 for w < 0). With this table the
+index is the rank of the frame among all in-bound frames in lexicographic
+order. A frame over the bound leaves with ``idx_overflow`` set and
+``idx_value`` zero, and reads no table word.
+
+=====================================  ===================
+Quantity                               Value
+=====================================  ===================
+In-bound frames at B = 23, N(24, 23)   3,034,687,817,460
+Largest entry, T[0][23][3]             2,744,179,156,984
+Entry and index width                  42 bits
+Remaining weight of a read entry       v[p] to 23
+=====================================  ===================
+
+Every index is below N(24, 23) < 2^42, so the 42-bit accumulator never
+wraps with the standard table. The hardware adds whatever the table holds,
+modulo 2^42. The table does not depend on B, so firmware loads it once.
+
+You can compute any index with the reference model::
+
+    python3 -m model.smd_model index 0x000000555555 --bound 23
+
+Units and pipeline
+------------------
+
+=================  ======================  ===============================================================
+Unit               Module                  Job
+=================  ======================  ===============================================================
+Input stage        ``smd_input``           Frame register, rate rule, run and hold state, prefix sums,
+                                           compare chain against the core's copy of the bound, remaining
+                                           weight of every ring, overflow flag
+Dispatcher         ``smd_dispatch``        Sends frame k to lane k mod LANES with its values, remaining
+                                           weights, non-zero mask and first request
+Lanes              ``smd_lane`` (LANES)    Walk the non-zero rings in position order, one bank request at
+                                           a time, and add each returned entry into a 42-bit accumulator
+Ring search        ``smd_ring_search``     Finds a lane's next non-zero ring and its bank and word
+Bank arbiter       ``smd_arbiter``         For each bank, grants one requesting lane a cycle, oldest frame
+                                           first
+Crossbar           ``smd_xbar``            Address from the granted lane to each bank, 42-bit read data
+                                           from each bank back to the lane that asked
+Banks              ``smd_bank`` (8)        SRAM wrapper ``smd_sram_256x64``, bank address register, bank
+                                           read register, table-load port
+Reorder buffer     ``smd_rob``             One entry per lane, read in frame order into the output register
+Register file      ``smd_regs``            APB4 slave in ``pclk``, control, status, table access
+Table-load path    ``smd_table_port``      Carries one table access or ``rate_err`` clear from ``pclk`` to
+                                           ``clk_core`` by a four-phase handshake
+Wrappers           ``smd_clock_gate``,     Clock gate, two-flop synchronizer, reset synchronizer
+                   ``smd_sync``,
+                   ``smd_reset_sync``
+=================  ======================  ===============================================================
+
+A lane keeps its current request and the request after it in registers. A
+grant moves the second into the first, and the ring search finds the one
+after that from registered state, one cycle ahead. The one-cycle loop is
+therefore only the request register, the bank arbitration, the grant and a
+two-way select. A lane that loses presents the same request in the next
+cycle.
+
+Each bank grants the requesting lane that comes first in dispatch order,
+counting from the reorder buffer's head lane. Because frame k always goes to
+lane k mod LANES, that order is the age order of the frames in flight, as
+long as no lane is busy when it is dispatched. The oldest frame in flight
+therefore never waits, and a younger frame never delays an older one.
+
+A look-up takes one cycle for each of these steps, with no multicycle path:
+
+#. request register, arbitration and address select into the bank address
+   register beside the arbiter;
+#. the wire to the SRAM pins, where the SRAM samples the address;
+#. the SRAM read into the bank read register beside the SRAM;
+#. the wire and the 8-to-1 select into the lane's read register;
+#. the add into the accumulator.
+
+Latency
+~~~~~~~
+
+Latency is counted in ``clk_core`` edges from the edge that loads the frame
+register to the edge that loads the output register. A cycle is numbered by
+the edge that starts it, so a request presented at edge n is granted in
+cycle n. For a frame with 23 non-zero rings and no bank conflict:
+
+=======================================================  =====  =====
+Step                                                     Edges  Edge
+=======================================================  =====  =====
+Frame register                                           \      0
+Input stage and dispatcher into the lane (dispatch)      4      4
+First request presented and granted                      1      5
+The other 22 requests, one grant a cycle                 22     27
+Last grant to the accumulator (look-up steps 1 to 5)     5      32
+Write into the reorder buffer                            1      33
+Output register                                          1      34
+=======================================================  =====  =====
+
+A frame with n non-zero rings and no conflict takes n + 11 edges, so the
+requirement of 36 holds with 2 edges to spare. A frame with no table read
+(all rings zero, or over the bound) is written into the reorder buffer one
+edge after dispatch and takes 6. A frame that waits for an older one leaves
+in the cycle after it, so indices can come on consecutive cycles.
+
+Lane occupancy
+--------------
+
+A lane is occupied from its dispatch edge to the edge that writes its result
+into the reorder buffer, and it is free again from the edge after that
+write. A dense frame without conflicts occupies its lane for 29 cycles
+(edges 4 to 33). At one frame every 4 cycles a lane is dispatched again
+4*LANES cycles later, so the occupancy must be less than 4*LANES. Bank
+conflicts lengthen the occupancy but never slow the rate, because the input
+stage never waits for a lane.
+
+Conflicts fall hardest on sparse frames, which can lose 18 arbitrations but
+start short. The figure to bound is therefore the occupancy, not the number
+of conflicts. The cycle model (``model/smd_cycle.py``) runs this pipeline
+edge by edge, and the occupancy search (``model/search_occupancy.py``)
+looks for the worst stream over dense 23-ring frames, bank-aligned patterns,
+sparse and mixed streams, the design review's witness stream, random streams
+and hill-climbing mutation, at 4 cycles a frame and with gaps of up to 8
+cycles:
+
+=====  ==========  ===============  ======  =============  ===============
+LANES  Budget      Worst occupancy  Margin  Worst latency  Most lost
+       (4*LANES)   found                                   grants, 1 frame
+=====  ==========  ===============  ======  =============  ===============
+12     48          37               11      42             17
+16     64          37               27      42             18
+20     80          37               43      42             18
+=====  ==========  ===============  ======  =============  ===============
+
+The worst occupancy, 37 cycles, comes from a 23-ring frame that loses 8
+arbitrations. The search is not a proof, and its coverage is described in
+the run record Lane occupancy search. At 37 cycles at most
+10 frames are in flight, so the arbitration order and every figure above
+are the same at any LANES from 12 to 20. The model's worst stream is kept
+as ``tests/cases/model_worst_stream.memh`` for the testbench.
+
+While no lane is busy at dispatch, two further properties follow. A
+reorder-buffer entry is never written before it has been read, because the
+older frames' results all leave before the lane's next frame can finish.
+And the head lane's frame is always the oldest in flight, so age
+arbitration is exact. The testbench asserts that no lane is busy at dispatch
+and that no entry is written before it is read.
+
+LANES sizing
+~~~~~~~~~~~~
+
+``LANES`` is the one sizing parameter, planned at 16, with 12 to 20
+accepted. It changes the conflict headroom and the reorder depth, never the
+throughput. It is set after the first synthesis to the value whose placed
+cell count comes nearest to 50,000. The table is filled from the runs.
+
+=====  ==============  ==============  ==============  ==============
+LANES  Synthesized     Cell area       Placed cells    Core (um)
+       cells           (um2)
+=====  ==============  ==============  ==============  ==============
+12     to be measured  to be measured  to be measured  to be measured
+16     to be measured  to be measured  to be measured  to be measured
+20     to be measured  to be measured  to be measured  to be measured
+=====  ==============  ==============  ==============  ==============
+
+Memories and table layout
+-------------------------
+
+The table lives in eight single-port 256x64 banks. Ring p is in bank
+p mod 8, slot s = p div 8, so each bank holds three positions. The entry for
+remaining weight r and value v is at word
+
+    word = 72*s + 3*r + (v - 1)
+
+which gives 216 words in each bank (r from 0 to 23, v from 1 to 3, 1,728
+entries in all). The entries with r < v are loaded but never read, so the
+datapath reads only words 3 to 215. Words 216 to 255 are not used and are
+loaded as zero. Each word holds the entry in bits 41:0, and bits 63:42 are
+written as zero.
+
+The model writes the eight bank images as ``$readmemh`` files, one 64-bit
+word per line (16 hex digits), named ``table_bank0.memh`` to
+``table_bank7.memh``::
+
+    python3 -m model.smd_model images build/model/tables
+
+A bank is read by the datapath in one cycle for each grant, at most once a
+cycle, and is written only by the table-load path while the core is held.
+The SRAM's read power is taken as 1.5 mW per bank at one read per cycle.
+
+``fakeram_256x64`` has one typical timing view for every corner. Its own
+delays are therefore derated by 10% each way in place of the 5% OCV, and
+every timing figure that passes through an SRAM is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+==============  ==================  ===========  ======================================
+Clock           Functional          Scan shift   Note
+==============  ==================  ===========  ======================================
+``clk_core``    909 ps (1.1 GHz)    10 ns        132 GBd at 120 symbols per cycle
+``pclk``        10 ns (100 MHz)     10 ns        Asynchronous to ``clk_core``
+==============  ==================  ===========  ======================================
+
+The modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1). Both
+clocks run at 100 MHz in ``shift``.
+
+Both resets are active low and asynchronous at the pins. Each passes a
+two-flop reset synchronizer in its own clock domain and then acts
+synchronously, because no ASAP7 scan flop has an asynchronous reset. Every
+flop is then a scan flop. A synchronous reset needs a clock edge, so the
+synchronized core reset is ORed into the enable of every clock gate.
+
+Each reset must stay low for at least 8 ``pclk`` periods and 8
+``clk_core`` periods, with both clocks running. The length is set by the
+longest of these sequences:
+
+=====================================================  ======================
+Sequence                                               Needs
+=====================================================  ======================
+Reset synchronizer asserts (third edge after the pin)  3 periods of its clock
+Clock gate latch passes the ORed enable                1 period
+One reset edge with every gate open                    1 period
+Table handshake: the ``pclk`` side sees the core       a little over 4
+                                                       ``pclk`` periods
+reset (third ``pclk`` edge) and withdraws a pending
+request (next edge), and the core side sees the
+request low before it leaves reset
+=====================================================  ======================
+
+The first three need 5 periods of the reset's own clock. The handshake needs
+about 4 ``pclk`` periods (41 ns) of core reset: if the core left reset
+earlier, it would still see the request and carry out a write that the
+``pclk`` side had already ended with ``PSLVERR``. A write cut off by the
+core reset may therefore already have changed its word, and the interface
+page says so. 8 periods of each clock cover every sequence with room to
+spare.
+
+What each reset does alone, the edge at which it takes effect and the first
+access that is served after it are specified in Interface of smd_slice,
+section Resets.
+
+Clock-domain crossings
+----------------------
+
+Only four kinds of signal cross between ``clk_core`` and ``pclk``. Every
+synchronizer is an ``smd_sync`` instance (two flops), and every path between
+the clocks is bounded by one core period (909 ps) with clock latency
+ignored, and has no hold check. The bound keeps each crossing far inside
+the two synchronizer cycles for which its data is held steady.
+
+=======================  ===========================  ===========================================
+Kind                     Signals and direction        Synchronizer
+=======================  ===========================  ===========================================
+Control levels           ``CTRL.run``, ``pclk`` to    ``smd_sync`` in the receiving clock
+                         core. Core-reset state,
+                         ``rst_core_n`` to ``pclk``
+Data copied while held   ``BOUND``, ``pclk`` to core  None. The core copies it on every edge
+                                                      while held and leaves the held state only
+                                                      after seeing ``CTRL.run`` high, by which
+                                                      time ``BOUND`` has been steady for at
+                                                      least one ``pclk`` transfer
+Four-phase handshake     Table access and             Request through ``smd_sync`` in
+                         ``rate_err`` clear,          ``clk_core``, acknowledge through
+                         ``pclk`` to core and back    ``smd_sync`` in ``pclk``. Address and data
+                                                      registers are loaded before the request
+                                                      and captured after it has crossed
+Status levels            ``held``, ``rate_err``,      ``smd_sync`` in ``pclk``
+                         core to ``pclk``
+=======================  ===========================  ===========================================
+
+``rate_err`` is kept in the core as a sticky level, because a dropped frame
+is a single 909 ps event that a ``pclk`` synchronizer would mostly miss. Its
+clear travels on the four-phase handshake.
+
+The reset pins reach only their own reset synchronizers, which accept any
+arrival. They have no port budget and no hold check, and each is bounded by
+one core period so that the release is seen at the edge the interface page
+gives.
+
+Clock gating and scan
+---------------------
+
+Each lane has its own clock gate, enabled from dispatch until its result is
+in the reorder buffer. The table-load path has one, enabled while a table
+access is pending. Each gate is an ICG whose test enable is ``scan_en``, and
+the synchronized core reset is ORed into every enable.
+
+Full scan uses eight chains in ``clk_core`` (``scan_in[7:0]`` to
+``scan_out[7:0]``) and one in ``pclk`` (``scan_in[8]`` to ``scan_out[8]``).
+The flops are swapped for scan flops after the floorplan, and the chains are
+stitched by location after the first global placement. Because each chain
+stays in one clock, no chain needs a lockup latch. No chain ends on a
+synchronizer's first stage, so that stage never drives a port. In the RTL
+the scan ports stand without function and the outputs are tied low, so that
+the LEF and the RTL agree.
+
+Timing budgets
+--------------
+
+=====================================  ======================================
+Item                                   Value
+=====================================  ======================================
+Setup corner                           SS, 0.63 V, 100 C
+Hold corners                           SS and FF
+Clock uncertainty                      27 ps setup, 8 ps hold, both modes
+On-chip variation                      5% (0.95 early, 1.05 late)
+Ring input delay                       364 ps of 909 ps
+Index output delay                     455 ps of 909 ps
+APB input and output delay             5 ns of 10 ns
+Scan ports in ``shift``                ring and index budgets for chains
+                                       0 to 7, APB budgets for chain 8
+Constraint units                       ps and fF
+=====================================  ======================================
+
+Port budgets count from the mean clock arrival at the block's registers.
+The ring input leaves 518 ps after uncertainty for the path from the west
+pins to the frame register, so the input stage sits at the west edge. The
+index output leaves 427 ps for the output register's clock-to-output and
+the wire to the east pins. The registers on port paths must also see the
+clock close to the mean arrival, and the clock enters on the west while the
+output register sits on the east. The index output is therefore the
+tightest port path and is watched from the first placement.
+
+Floorplan
+---------
+
+The core is sized for 46% utilization, counting the standard cells and the
+SRAMs over the whole core area, keep-out included:
+
+    core area = (cell area + 5,618 um2) / 0.46
+
+where 5,618 um2 is the outline of the eight SRAMs (8 x 16.72 x 42 um). The
+height over width is 1.0 to 1.2.
+
+==============================  ===================  =================
+Quantity                        First estimate       After synthesis
+==============================  ===================  =================
+Cell area                       7,000 um2            to be measured
+Cells and SRAMs                 12,618 um2           to be measured
+Core area at 46%                27,430 um2           to be measured
+Core, width x height            161 x 170 um         to be measured
+Utilization of that outline     46.1%                to be measured
+==============================  ===================  =================
+
+The floorplan recomputes the core from the synthesized cell area, with the
+width snapped to the placement site and the height to the row. The outline
+is fixed at RTL freeze.
+
+The data flows west to east through the middle band of the core: the input
+stage at the west edge, then the dispatcher, the lanes in two rows of
+LANES/2 around the arbiter and crossbar, and the reorder buffer and output
+register at the east edge::
+
+                              north
+         +-----------------------------------------------+
+         |        [B2 >]  bank 2/3 registers  [< B3]     |
+         | [B1 >]        lanes, north row          [< B4] |
+    west | ring  input  [keep-out]  arbiter+xbar  rob idx | east
+         | [B0 >]        lanes, south row          [< B5] |
+         |        [B7 >]  regs, table path    [< B6]     |
+         +-----------------------------------------------+
+                   south: APB, pclk, presetn, scan
+
+SRAMs
+    The eight banks sit two to a side, upright (16.72 um wide, 42 um high).
+    The pins of ``fakeram_256x64`` lie on its left edge on M4, and each macro
+    faces its pins toward the logic: the west pair mirrored, the east pair
+    unrotated, and the north and south pairs facing each other across a
+    channel of about 20 um that holds that pair's bank registers. The west
+    and east pairs stand above and below a middle band of about 30% of the
+    core height, which carries the ring input and the index output.
+
+Keep-out
+    A 15 x 15 um keep-out for the process and thermal monitor sits at
+    mid-height, left of center (its center at about 38% of the width),
+    between the input stage and the arbiter. It blocks placement and M1 to
+    M5, the power grid included. Wires across it use M6 and M7.
+
+Arbiter and crossbar
+    They sit just east of the keep-out, at the center of the banks, so that
+    the bank-to-lane wires are as even as the layout allows. Congestion is
+    expected on the lower layers around the keep-out, and global routing
+    must show zero overflow at the starting utilization.
+
+Pins
+    Pins on the west and east edges are on M4, on the south edge on M5. The
+    north edge has none. On the first estimate the windows and pitches are:
+
+    ======  ============================================  ====  ==========================  ==============
+    Edge    Ports                                         Pins  Window                      Pitch
+    ======  ============================================  ====  ==========================  ==============
+    West    ``ring_frame``, ``ring_valid``,               51    middle band less 2 um       0.92 um
+            ``clk_core``, ``rst_core_n``                        halos, about 47 um          (19 M4 tracks)
+    East    ``idx_value``, ``idx_overflow``,              44    middle band less halos,     1.07 um
+            ``idx_valid``                                       about 47 um                 (22 M4 tracks)
+    South   APB4 with ``pclk`` and ``presetn`` (90),      109   south edge less the south   1.0 um
+            ``scan_en``, ``scan_in``, ``scan_out`` (19)         pair, halos and corners,    (20 M5 tracks)
+                                                                about 110 um
+    ======  ============================================  ====  ==========================  ==============
+
+    Every edge has at least 19 tracks per pin, so pin access is not a
+    constraint.
+
+Power grid
+----------
+
+The block's supply grid has rails on M1 and M2 along the rows and straps on
+M5, M6 and M7. It ends on M7, whose straps are the block's supply pins, and
+the top's M8 and M9 grid lands on them. The SRAMs' supply rails run on M4
+across each macro, and M5 straps over every macro connect them to the
+core's M6 straps. The keep-out has no grid on M1 to M5.
+
+The static IR drop must stay within 3% on each rail, with 1.5 mW assumed per
+SRAM at one read per cycle (12 mW for the eight) and the logic's power from
+the sustained workload's activity. In the chip the top grid's drop adds to
+the block's, so the 3% is shared between the levels. The block reports its
+own drop measured from its M7 pins, and it aims to use no more than half of
+the 3%, so that the top keeps the rest.
+
+Layers and threshold voltages
+-----------------------------
+
+Signals use M1 to M7, and the router is given M2 to M7 because M1 holds the
+cells' pins and rails. M8 and M9 belong to the top grid. The cells are LVT, without limit, and SLVT, on at most 25% of the
+cells.
+
+Verification
+------------
+
+The reference model comes before the RTL. ``model/smd_model.py`` gives the
+index of any frame at any bound and the table images, and
+``model/smd_cycle.py`` gives each frame's latency and each lane's occupancy
+for any stream. Their unit tests (``make model-test``) check the index
+against a brute-force rank and the identities above, and check the cycle
+model's 34-edge dense frame and the review's witness stream. The occupancy
+search (``make model-search``) writes the worst stream that the testbench
+replays.
+
+The self-checking testbench is written from the interface page. Its
+scoreboard computes every expected index from the loaded table and checks
+order, values and overflow flags. It asserts that no lane is busy when it
+is dispatched and that no reorder-buffer entry is written before it is
+read. Its runs are:
+
+==============  ====================================================================
+Run             Covers
+==============  ====================================================================
+``workload``    Sustained frames every 4 cycles, mixed density. Prints
+                ``FIGURE grings_per_s`` and gives the activity for power
+``clean``       Frames without bank conflicts. Prints
+                ``FIGURE clean_latency_cycles``, which must be 36 or less
+``random``      Random frames, bounds and spacing of 4 cycles or more
+``rate``        Frames closer than 4 cycles, ``STATUS.rate_err``, its clear and a
+                second read
+``runstop``     ``CTRL.run`` dropped with a frame still in the input stage, and
+                ``BOUND`` and table writes in the transfer right after run rises
+``apb``         Every register, refused accesses, table write and read-back
+``core_reset``  ``rst_core_n`` alone at the minimum length, in mid-traffic and in each
+                cycle of a table handshake, and an access in the first cycle after it
+``apb_reset``   ``presetn`` alone at the minimum length, in mid-traffic with a
+                non-default bound and in each cycle of a table handshake, and an
+                access in the first cycle after it
+``both_reset``  Both resets together at the minimum length from a random start
+                state
+``witness``     The design review's witness stream and the model's worst stream,
+                with the lane-busy and reorder-buffer assertions
+==============  ====================================================================
+
+A short four-state simulation checks that no control output is unknown
+after reset from an unknown start.
