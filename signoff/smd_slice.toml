@@ -1,0 +1,72 @@
+include = "signoff/smd_slice.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/smd_slice.v"
+def = "build/flow/final/smd_slice.def"
+gds = "build/flow/final/smd_slice.gds"
+
+# functional mode: clk_core at 909 ps, pclk at 10 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/smd_slice.sdc"]
+
+# scan shift: both clocks at 10 ns, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/smd_slice.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
+
+# clock and reset pins: the slicer's buffer drives them too
+[[timing.port]]
+name = ["clk_core", "pclk", "rst_core_n", "presetn"]
+driver = "BUFx2_ASAP7_75t_L"
+
+# pclk scan chain: the APB budget
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# clk_core scan chains and the enable: the ring and index budgets
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# the functional budgets hold in scan shift too
+[[timing.port]]
+name = ["ring_frame*", "ring_valid"]
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 2.0
+
+[[timing.port]]
+name = ["idx_value*", "idx_overflow", "idx_valid"]
+modes = ["shift"]
+output_ns = [0.0, 0.455]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "pstrb*", "pprot*", "prdata*", "pready", "pslverr"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
