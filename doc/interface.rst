@@ -37,7 +37,9 @@ Port                    Dir    Clock       Edge   Function
 ``scan_out[8:0]``       out    both        south  Chain outputs, 0 in the RTL
 ======================  =====  ==========  =====  ==============================================
 
-Neither stream has backpressure. Every output is driven from a register.
+Neither stream has backpressure. Every output is driven from a register,
+except that ``pready``, ``pslverr`` and ``prdata`` are gated with ``psel``
+and ``penable``.
 
 Index
 -----
