@@ -37,9 +37,7 @@ Port                    Dir    Clock       Edge   Function
 ``scan_out[8:0]``       out    both        south  Chain outputs, 0 in the RTL
 ======================  =====  ==========  =====  ==============================================
 
-Neither stream has backpressure. Every output is driven from a register,
-except that ``pready``, ``pslverr`` and ``prdata`` are gated with ``psel``
-and ``penable``.
+Neither stream has backpressure. Every output is driven from a register.
 
 Index
 -----

@@ -93,15 +93,10 @@ module smd_regs (
   logic [1:0]  handshake_command;
   logic [31:0] read_value;
   logic [31:0] status;
-  logic        ready;
-  logic        error;
-  logic [31:0] read_data;
-  logic        access;
 
   assign word = paddr[11:2];
   assign start = psel & ~open;
-  assign access = psel & penable;
-  assign finish = access & ready;
+  assign finish = psel & penable & pready;
   // End a waiting transfer only while its access phase is still on the bus,
   // because a master may leave it when presetn falls
   assign answer = pending & request & ack_seen & psel & penable;
@@ -155,42 +150,35 @@ module smd_regs (
       open <= 1'b0;
       pending <= 1'b0;
       request <= 1'b0;
-      ready <= 1'b0;
-      error <= 1'b0;
-      read_data <= '0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
     end else if (start) begin
       open <= 1'b1;
       pending <= handshake;
       request <= handshake & ~ack_seen;
-      ready <= ~handshake;
-      error <= refuse;
-      read_data <= (pwrite | refuse) ? '0 : read_value;
+      pready <= ~handshake;
+      pslverr <= refuse;
+      prdata <= (pwrite | refuse) ? '0 : read_value;
     end else if (finish) begin
       open <= 1'b0;
-      ready <= 1'b0;
-      error <= 1'b0;
-      read_data <= '0;
+      pready <= 1'b0;
+      pslverr <= 1'b0;
+      prdata <= '0;
     end else if (abort) begin
       pending <= 1'b0;
       request <= 1'b0;
-      ready <= 1'b1;
-      error <= 1'b1;
+      pready <= 1'b1;
+      pslverr <= 1'b1;
     end else if (answer) begin
       pending <= 1'b0;
       request <= 1'b0;
-      ready <= 1'b1;
-      error <= core_error;
+      pready <= 1'b1;
+      pslverr <= core_error;
     end else if (pending && !ack_seen) begin
       request <= 1'b1;
     end
   end
-
-  // Gate the answer with the access phase. A master that leaves a waiting
-  // transfer when presetn falls must not see it answered in the two cycles
-  // before the reset takes effect.
-  assign pready = ready & access;
-  assign pslverr = error & access;
-  assign prdata = access ? read_data : '0;
 
   always_ff @(posedge pclk) begin
     if (start && handshake) begin
@@ -205,7 +193,7 @@ module smd_regs (
       bound <= 5'd23;
       table_address <= '0;
       table_data <= '0;
-    end else if (finish && pwrite && !error) begin
+    end else if (finish && pwrite && !pslverr) begin
       case (word)
         WORD_CTRL: run <= pwdata[0];
         WORD_BOUND: bound <= pwdata[4:0];
