@@ -30,7 +30,7 @@ Port                    Dir    Clock       Edge   Function
 ``pstrb[3:0]``          in     pclk        south  Must be 4'b1111 on a write
 ``pprot[2:0]``          in     pclk        south  Ignored
 ``prdata[31:0]``        out    pclk        south  Zero outside the access phase of a read
-``pready``              out    pclk        south  Low outside the access phase
+``pready``              out    pclk        south  Low outside the access phase, see APB transfers
 ``pslverr``             out    pclk        south  Low unless ``pready`` is high
 ``scan_en``             in     both        south  Scan shift enable, 0 in functional mode
 ``scan_in[8:0]``        in     both        south  Chains 0 to 7 in ``clk_core``, 8 in ``pclk``
@@ -139,6 +139,12 @@ high). Register reads and writes complete in the first access cycle, with
 to the core by a four-phase handshake, and ``pready`` stays low until the
 core answers, typically four to six ``pclk`` cycles. A refused transfer
 ends with ``pslverr`` high and changes nothing.
+
+``pready``, ``pslverr`` and ``prdata`` are registered. A master that leaves
+a waiting transfer when ``presetn`` falls can therefore see ``pready`` (and
+``pslverr`` or ``prdata``) high for one cycle outside the access phase, in
+the two ``pclk`` cycles before the reset takes effect. Outside that window
+they are low, and ``prdata`` is zero, except in the access phase.
 
 A transfer ends with ``PSLVERR`` in these cases:
 
