@@ -218,9 +218,9 @@ and withdraws its request before the core leaves reset.
 * ends so that a frame presented at the third rising edge of ``clk_core``
   after the pin rises is accepted, when ``CTRL.run`` is 1.
 * keeps the table contents and every ``pclk`` register.
-* is seen by the ``pclk`` side, which synchronizes the ``rst_core_n`` pin
-  itself, as ``STATUS.core_reset`` two to three ``pclk``
-  edges after the pin changes. Table accesses and clears are refused while
+* is seen by the ``pclk`` side, which synchronizes the core's own
+  synchronized reset, as ``STATUS.core_reset`` two to three ``pclk`` edges
+  after the core enters or leaves reset. Table accesses and clears are refused while
   it reads 1.
 
 ``presetn`` alone:
