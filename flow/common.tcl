@@ -62,6 +62,13 @@ proc check_constraints {} {
             continue
         }
         if {[string match "*unconstrained endpoint*" $kind]} {
+            # Skip inputs that nothing reads (paddr[1:0], pprot), which the
+            # router lists here once the clock tree is built
+            set bterm [[ord::get_db_block] findBTerm $name]
+            if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" &&
+                ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+                continue
+            }
             if {![path_is_timed -to $name]} {
                 lappend untimed "$name (unconstrained endpoint)"
             }

@@ -18,6 +18,11 @@ Run                    Netlist                         Stage reached       WNS (
 `keepout_rails`_       RTL 2, LANES 16, 26,411 cells   power grid, failed  --        --        --         --        --     --
 `synthesis_derate`_    RTL 2, LANES 16, 26,411 cells   detailed placement  +47.3     0         +26.2      --        --     10,808
 `synthesis_derate`_    RTL 2, LANES 16, 26,955 cells   detailed placement  +68.3     0         +27.4      0         --     10,779
+`route_first`_         RTL 1, LANES 16, 26,874 cells   detailed route      +53.1     0         +9.5       0         0      --
+`route_first`_         RTL 2, LANES 16, 26,955 cells   sign-off, timing    +72.2     0         +3.3       0         0      11,100
+`route_hold_order`_    RTL 2, LANES 16, 26,955 cells   sign-off, timing    +72.9     0         +7.1       0         0      11,104
+`route_plain_cts`_     RTL 2, LANES 16, 26,955 cells   sign-off, decks     +73.6     0         +8.0       0         0      11,086
+`route_lanes20`_       RTL 3, LANES 20, 31,553 cells   sign-off, decks     +82.0     0         +7.6       0         0      12,340
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version from
@@ -29,3 +34,16 @@ then 10%. A dash is a figure that the run did not produce.
 .. _lane_counts: lane_counts.rst
 .. _keepout_rails: keepout_rails.rst
 .. _synthesis_derate: synthesis_derate.rst
+
+RTL 3 is the RTL as committed at LANES 20. The rows from the clock tree on
+time propagated clocks on extracted wires at both SS and FF, and give the
+worst hold of the two corners. The first RTL 1 row is the flow's own
+extraction after detailed routing. The sign-off rows are sign-off's timing
+and layout groups, in both modes at SS, TT and FF, and the last two its DRC
+and LVS too. DRC is the count of the router's checker, and area still leaves
+out the fill cells.
+
+.. _route_first: route_first.rst
+.. _route_hold_order: route_hold_order.rst
+.. _route_plain_cts: route_plain_cts.rst
+.. _route_lanes20: route_lanes20.rst

@@ -1,0 +1,60 @@
+# Views for the top level
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Take one corner
+# Each corner is written in a session of its own. With both loaded, the fast
+# model would carry the slow clock-to-output and hide hold misses at the top.
+set corner ss
+if {[info exists ::env(VIEW_CORNER)]} {
+    set corner $::env(VIEW_CORNER)
+}
+if {$corner ni {ss ff}} {
+    error "views: VIEW_CORNER is $corner, neither ss nor ff"
+}
+foreach lib $lib_files {
+    read_liberty [string map [list _SS_ _[string toupper $corner]_] $lib]
+}
+read_db [stage_file eco odb]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set views_dir $build_dir/views
+file mkdir $views_dir
+
+# Read the SDC without its drivers
+# The model would count the clock port's driving cell into every arc, so the
+# top would read hold from the block about 25 ps better than flat timing.
+set source [open $sdc_file]
+set constraints [read $source]
+close $source
+set copy [open $views_dir/$design.nodrive.sdc w]
+foreach line [split $constraints "\n"] {
+    if {![regexp {^\s*set_driving_cell\y} $line]} {
+        puts $copy $line
+    }
+}
+close $copy
+set sdc_file $views_dir/$design.nodrive.sdc
+set ::clock_tree_built 1
+set ::scan_en_free 0
+with_output_to_variable said { read_sdc $sdc_file }
+puts -nonewline $said
+if {[regexp -line {^.*(not found|does nothing|nothing is named).*$} $said unmatched]} {
+    error "views: the SDC names objects that are not in the design: $unmatched"
+}
+
+# Extract the wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $views_dir/${design}_$corner.spef
+read_spef $views_dir/${design}_$corner.spef
+
+# Write the timing model
+write_timing_model -library_name ${design}_$corner -cell_name $design $views_dir/${design}_$corner.lib
+puts [format "views: %s model written, setup WNS %.1f ps, hold WNS %.1f ps" $corner \
+    [worst_slack -max] [worst_slack -min]]
+
+# Write the abstract and constraints once
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    write_sdc -no_timestamp $views_dir/$design.sdc
+}
