@@ -6,4 +6,16 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
--include tb/bench.mk model/model.mk tools/poppy.mk
+-include tb/bench.mk model/model.mk tools/poppy.mk tools/route.mk
+
+# Sign-off of the function checks, in a folder of its own
+SIGNOFF_CORES ?= 4
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+signoff-function:
+	$(SIGNOFF) run signoff/smd_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
+		--out build/signoff/function
+
+# Continuous integration: model, function checks, flow through placement
+.PHONY: ci signoff-function
+ci: model-test signoff-function ci-flow
+	@echo "ci: every step passed"

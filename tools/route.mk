@@ -1,0 +1,72 @@
+# Clock tree, routing, ECO and hand-off views with laypnr
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FINAL := $(B)/final/smd_slice
+VIEWS := $(B)/views
+SIGNOFF_SPEF := $(wildcard build/signoff/smd_slice/parasitics/*.spef)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: cts global-route route finish eco gds views layout crossbar-report check-layout routed-image
+
+# Stages after placement, each from the checkpoint before it
+# The ECO stage also reruns when sign-off has extracted new parasitics.
+$(eval $(call layout_stage,cts,$(PLACED).odb))
+$(eval $(call layout_stage,global_route,$(B)/cts/smd_slice.odb))
+$(eval $(call layout_stage,detail_route,$(B)/global_route/smd_slice.odb))
+$(eval $(call layout_stage,finish,$(B)/detail_route/smd_slice.odb))
+$(eval $(call layout_stage,eco,$(B)/finish/smd_slice.odb $(SIGNOFF_SPEF)))
+
+cts: $(B)/cts/smd_slice.odb
+global-route: $(B)/global_route/smd_slice.odb
+route: $(B)/detail_route/smd_slice.odb
+finish: $(B)/finish/smd_slice.odb
+eco: $(B)/eco/smd_slice.odb
+
+# Final layout and its GDS
+$(FINAL).gds: $(B)/eco/smd_slice.odb scripts/merge_gds.py
+	@echo "flow: GDS merge"
+	@mkdir -p $(@D) $(B)/logs
+	cp $(B)/eco/smd_slice.def $(FINAL).def
+	cp $(B)/eco/smd_slice.v $(FINAL).v
+	cp $(B)/eco/smd_slice.odb $(FINAL).odb
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(CELL_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fakeram_.*' \
+		--out $@ 2>&1 | tee $(B)/logs/gds.log
+
+gds: $(FINAL).gds
+layout: gds
+
+# Timing models, one corner a session
+$(VIEWS)/smd_slice_%.lib: $(B)/eco/smd_slice.odb flow/views.tcl $(FLOW_COMMON)
+	@echo "flow: views at $*"
+	@mkdir -p $(@D) $(B)/logs
+	VIEW_CORNER=$* $(PNR) -exit flow/views.tcl 2>&1 | tee $(B)/logs/views_$*.log
+
+# The SS session also writes the abstract and the constraints
+$(VIEWS)/smd_slice.lef $(VIEWS)/smd_slice.sdc: $(VIEWS)/smd_slice_ss.lib
+
+views: $(VIEWS)/smd_slice_ss.lib $(VIEWS)/smd_slice_ff.lib $(VIEWS)/smd_slice.lef $(FINAL).gds
+	cp $(FINAL).gds $(FINAL).v $(VIEWS)/
+	@for file in smd_slice.lef smd_slice.sdc smd_slice_ss.spef smd_slice_ff.spef smd_slice.gds smd_slice.v; do \
+		test -s $(VIEWS)/$$file || { echo "views: $(VIEWS)/$$file is missing"; exit 1; }; done
+	@echo "views: hand-off files in $(VIEWS)"
+
+# Crossbar wires and paths at SS
+crossbar-report: $(B)/eco/smd_slice.odb
+	@mkdir -p $(B)/logs
+	$(PNR) -exit scripts/crossbar_report.tcl 2>&1 | tee $(B)/logs/crossbar.log
+
+# Targets that sign-off does not measure
+check-layout: $(FINAL).gds
+	$(PYTHON) scripts/check_layout.py --def $(FINAL).def $(addprefix --lef ,$(CELL_LEFS)) \
+		--global-route-log $(B)/logs/global_route.log --clock-report $(B)/eco/clock.rpt
+
+# Picture of the routed layout
+routed-image: $(FINAL).gds
+	$(KLAYOUT_PYTHON) scripts/layout_image.py --def $(FINAL).def --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(addprefix --lef ,$(CELL_LEFS)) --width 800 --out doc/images/routed.png
+
+include scripts/scan.mk
