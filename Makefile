@@ -19,3 +19,12 @@ signoff-function:
 .PHONY: ci signoff-function
 ci: model-test signoff-function ci-flow
 	@echo "ci: every step passed"
+
+# Whole sign-off: the layout, the project's own checks, then the command
+SIGNOFF_FULL_CORES ?= 8
+.PHONY: signoff own-checks
+own-checks: check-floorplan check-layout crossbar-report scan-sim xcheck
+	@echo "own-checks: every check passed"
+
+signoff: layout views own-checks
+	$(SIGNOFF) run signoff/smd_slice.toml -j $(SIGNOFF_FULL_CORES)

@@ -2,13 +2,12 @@ Runs
 ====
 
 Each row is one run of the layout flow on ``smd_slice``. Timing is at SS
-(0.63 V, 100 C) with 5% OCV, 27 ps setup and 8 ps hold uncertainty, wires
-estimated from the placement, and ideal clocks, since the clock tree is not
-built yet. Hold figures are therefore no sign-off figures. Overflow is that
-of a global route made at the end of the placement step for the report
-alone. No detailed routing has been run, so there is no DRC count yet. Area
-is the area of the placed cells, taps and SRAMs. The SRAM view is the kit's
-typical-only ``fakeram_256x64`` model, so every figure here is an estimate.
+(0.63 V, 100 C) with 5% OCV, 27 ps setup and 8 ps hold uncertainty. Up to
+detailed placement the clocks are ideal and the wires estimated from the
+placement, so those hold figures are no sign-off figures, and the overflow
+is that of a global route made for the report alone. Area is the area of
+the placed cells, taps and SRAMs. The SRAM view is the kit's typical-only
+``fakeram_256x64`` model, so every figure through an SRAM is an estimate.
 
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 Run                    Netlist                         Stage reached       WNS (ps)  TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
@@ -25,8 +24,8 @@ Run                    Netlist                         Stage reached       WNS (
 `route_lanes20`_       RTL 3, LANES 20, 31,553 cells   sign-off, decks     +82.0     0         +7.6       0         0      12,340
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
-RTL 1 is the first RTL with all its modules. RTL 2 is the next version from
-the RTL's author, in which each lane adds into its own accumulator register.
+RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
+which each lane adds into its own accumulator register.
 The last two rows differ only in the late derate that synthesis used, 5% and
 then 10%. A dash is a figure that the run did not produce.
 

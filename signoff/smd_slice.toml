@@ -70,3 +70,53 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4.0
+
+# reset pins into their own synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "rst_core_n is asynchronous at the pin and passes a two-flop synchronizer in clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+modes = ["func"]
+reason = "presetn is asynchronous at the pin and passes a two-flop synchronizer in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stage2"]
+modes = ["func"]
+reason = "the core's synchronized reset reaches pclk only through the STATUS.core_reset synchronizer"
+
+# levels between the clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_input.held", "u_input.rate_err", "u_regs.request", "u_regs.run", "u_table_port.ack"]
+reason = "CTRL.run, the table request and acknowledge, and the held and rate_err levels each pass a two-flop synchronizer"
+
+# table handshake data, held while the request or acknowledge is up
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.table_data", "u_regs.command", "u_regs.table_address"]
+reason = "the core captures the access when its synchronizer sees the request, and the pclk side holds them until the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_table_port.data_core", "u_table_port.answer_error"]
+reason = "pclk takes the answer when its synchronizer sees the acknowledge, and the core holds it until the request falls"
+
+# BOUND copied while held
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.bound"]
+to = ["u_input.bound_core"]
+reason = "the core copies BOUND only while held, and BOUND can be written only while the synchronized held is 1 and CTRL.run is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "registers are word aligned and the slave ignores the protection type, as the interface specifies"
