@@ -10,7 +10,7 @@ include tools/flow.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 signoff-function:
 	$(SIGNOFF) run signoff/smd_slice.toml --only $(SIGNOFF_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) \
 		--out build/signoff/function

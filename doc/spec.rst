@@ -178,16 +178,23 @@ LANES sizing
 ``LANES`` is the one sizing parameter, planned at 16, with 12 to 20
 accepted. It changes the conflict headroom and the reorder depth, never the
 throughput. It is set after the first synthesis to the value whose placed
-cell count comes nearest to 50,000. The table is filled from the runs.
+cell count comes nearest to 50,000. The first synthesis (run ``lane_counts``
+in the run records) gave the counts below. No value in the accepted range
+comes near 50,000 placed cells, so ``LANES`` is set to 20, the nearest. The
+row for 20 is the frozen RTL as routed (run ``signoff_full``).
 
-=====  ==============  ==============  ==============  ==============
+=====  ==============  ==============  ==============  ==================
 LANES  Synthesized     Cell area       Placed cells    Core (um)
        cells           (um2)
-=====  ==============  ==============  ==============  ==============
-12     to be measured  to be measured  to be measured  to be measured
-16     to be measured  to be measured  to be measured  to be measured
-20     to be measured  to be measured  to be measured  to be measured
-=====  ==============  ==============  ==============  ==============
+=====  ==============  ==============  ==============  ==================
+12     21,152          3,428           not placed      not placed
+16     26,874          4,354           30,328          143.370 x 151.200
+20     33,590          5,300           40,708          150.498 x 157.680
+=====  ==============  ==============  ==============  ==================
+
+The placed count at 20 lanes includes the clock tree and the hold buffers
+of the routed layout, and is 19% short of the planned 50,000. The block is
+neither padded nor cut to reach it.
 
 Memories and table layout
 -------------------------
@@ -362,16 +369,19 @@ height over width is 1.0 to 1.2.
 ==============================  ===================  =================
 Quantity                        First estimate       After synthesis
 ==============================  ===================  =================
-Cell area                       7,000 um2            to be measured
-Cells and SRAMs                 12,618 um2           to be measured
-Core area at 46%                27,430 um2           to be measured
-Core, width x height            161 x 170 um         to be measured
-Utilization of that outline     46.1%                to be measured
+Cell area                       7,000 um2            5,300 um2
+Cells and SRAMs                 12,618 um2           10,918 um2
+Core area at 46%                27,430 um2           23,731 um2
+Core, width x height            161 x 170 um         150.498 x 157.680 um
+Utilization of that outline     46.1%                46.0%
 ==============================  ===================  =================
 
 The floorplan recomputes the core from the synthesized cell area, with the
-width snapped to the placement site and the height to the row. The outline
-is fixed at RTL freeze.
+width snapped to the placement site and the height to eight rows (2.16 um),
+which keeps the SRAMs' M4 pins on track. The die adds a margin of 2.16 um
+on each side, 154.818 x 162.000 um. The outline above is frozen with the
+RTL (see RTL freeze). Taps, the clock tree and repair raise the routed
+utilization to 52.0%.
 
 The data flows west to east through the middle band of the core: the input
 stage at the west edge, then the dispatcher, the lanes in two rows of
@@ -450,6 +460,22 @@ Layers and threshold voltages
 Signals use M1 to M7, and the router is given M2 to M7 because M1 holds the
 cells' pins and rails. M8 and M9 belong to the top grid. The cells are LVT, without limit, and SLVT, on at most 25% of the
 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``LANES`` = 20 with this outline:
+
+===========  ===================  ============
+Outline      Width x height (um)  Area (um2)
+===========  ===================  ============
+Core         150.498 x 157.680    23,731
+Die          154.818 x 162.000    25,081
+===========  ===================  ============
+
+The sign-off configuration holds the die to these figures as goals. After
+the freeze, an RTL change needs a reason from a report, a review or a
+failing test, and the run records name it.
 
 Verification
 ------------
