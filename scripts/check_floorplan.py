@@ -403,6 +403,10 @@ def check_chains(design, directions, report):
             net = pins_of[owner].get("CLK") if master.startswith("ICG") else pins_of[owner].get("A") if is_pass(owner) else None
         return ""
 
+    # Follow a net back through buffers and inverters alone, because a
+    # synchronizer's first stage takes the foreign signal with no logic
+    # between. A register that loads foreign data through logic is a
+    # qualified crossing and may end a chain.
     def starts(net, depth):
         found = driver(net)
         if not found:
@@ -412,7 +416,7 @@ def check_chains(design, directions, report):
             return [("port", pin)]
         if is_scan(owner):
             return [("flop", owner)]
-        if depth == 0:
+        if depth == 0 or not is_pass(owner):
             return []
         return [one for pin, source in pins_of[owner].items() if direction(owner, pin) == "INPUT"
                 for one in starts(source, depth - 1)]
@@ -461,10 +465,10 @@ def check_chains(design, directions, report):
         lengths[index] = count
         if count:
             own = domain[last]
-            foreign = [start for start in starts(pins_of[last].get("D"), 3)
+            foreign = [start for start in starts(pins_of[last].get("D"), 8)
                        if (start[0] == "port" and start[1] in ("rst_core_n", "presetn"))
                        or (start[0] == "flop" and domain.get(start[1], own) != own)]
-            if foreign:
+            if foreign or re.search(r"_sync\.stage1\b", last.replace("\\", "")):
                 faults.append(f"chain {index} ends on {last}, a synchronizer's first stage")
     missing = [name for name in flops if name not in on_chain]
     core_lengths = [lengths.get(index, 0) for index in range(CORE_CHAINS)]
