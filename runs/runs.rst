@@ -22,6 +22,7 @@ Run                    Netlist                         Stage reached       WNS (
 `route_hold_order`_    RTL 2, LANES 16, 26,955 cells   sign-off, timing    +72.9     0         +7.1       0         0      11,104
 `route_plain_cts`_     RTL 2, LANES 16, 26,955 cells   sign-off, decks     +73.6     0         +8.0       0         0      11,086
 `route_lanes20`_       RTL 3, LANES 20, 31,553 cells   sign-off, decks     +82.0     0         +7.6       0         0      12,340
+`signoff_full`_        RTL 3, LANES 20, 33,590 cells   sign-off, whole     +82.0     0         +7.6       0         0      12,340
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -46,3 +47,4 @@ out the fill cells.
 .. _route_hold_order: route_hold_order.rst
 .. _route_plain_cts: route_plain_cts.rst
 .. _route_lanes20: route_lanes20.rst
+.. _signoff_full: signoff_full.rst
