@@ -133,12 +133,15 @@ two to three ``pclk`` edges late.
 APB transfers
 -------------
 
-The slave decides a transfer in its access phase (``psel`` and ``penable``
-high). Register reads and writes complete in the first access cycle, with
-``pready`` high. A table access (TABLE_CMD) and a clear of ``rate_err`` pass
-to the core by a four-phase handshake, and ``pready`` stays low until the
-core answers, typically four to six ``pclk`` cycles. A refused transfer
-ends with ``pslverr`` high and changes nothing.
+The slave decides a transfer at the edge that ends its setup phase, so
+that its registered answer is ready in the first access cycle (``psel`` and
+``penable`` high). Register reads and writes, and every transfer refused on
+the ``pclk`` side, complete in the first access cycle, with ``pready``
+high. A register write takes effect at the edge that completes it. A table
+access (TABLE_CMD) and a clear of ``rate_err`` pass to the core by a
+four-phase handshake, and ``pready`` stays low until the core answers,
+typically four to six ``pclk`` cycles. A refused transfer ends with
+``pslverr`` high and changes nothing.
 
 ``pready``, ``pslverr`` and ``prdata`` are registered. A master that leaves
 a waiting transfer when ``presetn`` falls can therefore see ``pready`` (and
@@ -152,8 +155,9 @@ A transfer ends with ``PSLVERR`` in these cases:
 * any access to an offset above 0x18;
 * a write of ``BOUND`` or ``TABLE_CMD`` while ``CTRL.run`` is 1, while
   ``STATUS.held`` reads 0, or while ``STATUS.core_reset`` reads 1;
-* a write of ``BOUND`` above 23;
-* a write of ``TABLE_CMD`` with a value other than 1 or 2;
+* a write of ``BOUND`` whose bits 4:0 are above 23 (the other bits are
+  ignored, as in every register);
+* a write of ``TABLE_CMD`` whose bits 1:0 are other than 1 or 2;
 * a table access that the core refuses because it is not held;
 * a write of 1 to ``STATUS.rate_err`` while ``STATUS.core_reset`` reads 1;
 * a table access or clear that is waiting for the core when the core
@@ -183,7 +187,11 @@ draining it ignores ``CTRL.run``, so a core that saw run low always becomes
 held and copies ``BOUND`` before it accepts another frame.
 
 The core sees a write of ``CTRL.run`` within three rising edges of
-``clk_core`` after the ``pclk`` edge that completes the write.
+``clk_core`` after the ``pclk`` edge that completes the write. A frame
+presented at or before the last ``clk_core`` edge ahead of that ``pclk``
+edge sees the old value, a frame at the third ``clk_core`` edge after it or
+later sees the new value, and a frame at the two edges between can see
+either.
 
 ``BOUND`` and the table can be written only while the core is held, and the
 core refuses a table access itself unless it is held. So the datapath never
@@ -216,7 +224,10 @@ and withdraws its request before the core leaves reset.
   From that edge ``idx_valid`` is low and ``ring_valid`` is ignored. Frames
   in flight are lost, ``rate_err`` is cleared, and the core becomes held.
 * ends so that a frame presented at the third rising edge of ``clk_core``
-  after the pin rises is accepted, when ``CTRL.run`` is 1.
+  after the pin rises is accepted, when ``CTRL.run`` is 1. Frames at the
+  first and second edges are ignored.
+* leaves the core held while it lasts, so ``STATUS.held`` reads 1 as well
+  as ``STATUS.core_reset``.
 * keeps the table contents and every ``pclk`` register.
 * is seen by the ``pclk`` side, which synchronizes the core's own
   synchronized reset, as ``STATUS.core_reset`` two to three ``pclk`` edges
@@ -229,7 +240,9 @@ and withdraws its request before the core leaves reset.
   sets every register to its reset value. ``CTRL.run`` becomes 0, so the core
   drains and holds. Frames in flight complete with the bound that they were
   accepted with.
-* resets the ``pclk`` view of ``STATUS`` to 0. When the core has become
+* resets the ``pclk`` view of ``STATUS`` to 0. It does not clear
+  ``rate_err``, which lives in the core, so ``STATUS.rate_err`` reads the
+  core's level again two ``pclk`` edges after the reset ends. When the core has become
   held by then, ``STATUS.held`` reads 1 again from the fifth rising edge of
   ``pclk`` after the pin rises. A ``BOUND`` or table access that completes
   before that edge ends with ``PSLVERR``.
