@@ -521,3 +521,24 @@ Run             Covers
 
 A short four-state simulation checks that no control output is unknown
 after reset from an unknown start.
+``make bench-lanes`` repeats every run at 12 and 20 lanes, to back the
+throughput rule over the accepted range.
+
+Beside the sign-off command, these project checks run in ``make signoff``:
+
+=====================  =============================================================
+Target                 Checks
+=====================  =============================================================
+``check-floorplan``    Utilization of the outline, aspect, keep-out clear of cells and
+                       of M1 to M5, pin edges, SRAM orientation, the 9 scan chains
+                       (none ends on a synchronizer's first stage), routing layers
+``check-layout``       Keep-out on the routed layout, SLVT share of cells, global-route
+                       overflow, clock insertion delay and skew at SS and FF
+``crossbar-report``    Wire length by layer and worst slack of the bank-to-lane paths
+``scan-sim``           A pattern shifted through every chain of the final netlist
+``xcheck``             The four-state run: no control output unknown after reset
+=====================  =============================================================
+
+Each was seen to fail once on a bad input: a flipped SRAM, a broken or
+misplaced chain, a cell in the keep-out, a pin on the wrong edge, a netlist
+with one broken scan input, and an RTL copy whose core reset is cut off.
