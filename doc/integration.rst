@@ -11,8 +11,12 @@ smd_slice, and the design in Specification of smd_slice.
 Views
 -----
 
-The Makefile builds every view from a clean checkout. Figures that pass
-through the SRAMs rest on a single typical SRAM view and are estimates.
+``make views`` builds every view from a clean checkout and gathers them in
+``build/flow/views/``. Each timing model is written in a session of its own,
+with one corner loaded, from an SDC without the driving cells. Figures that
+pass through the SRAMs rest on a single typical SRAM view and are
+estimates. Hold at FF has 7.6 ps of slack inside the block, and flat timing
+at the top can read 4 to 6 ps worse, so check hold flat at FF.
 
 =================  ================================================================
 View               Content
