@@ -16,7 +16,11 @@ Views
 with one corner loaded, from an SDC without the driving cells. Figures that
 pass through the SRAMs rest on a single typical SRAM view and are
 estimates. Hold at FF has 7.6 ps of slack inside the block, and flat timing
-at the top can read 4 to 6 ps worse, so check hold flat at FF.
+at the top can read 4 to 6 ps worse, so check hold flat at FF. The FF
+model is written without input drivers, and its session reads -1.4 ps of
+hold from ``scan_in[8]`` into the ``pclk`` chain, a path that sign-off,
+with the port's driver, times at +7.6 ps. Give ``scan_in[8]`` a driver at
+least as slow as the ``BUFx2_ASAP7_75t_L`` assumed here.
 
 =================  ================================================================
 View               Content
