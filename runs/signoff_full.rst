@@ -9,6 +9,13 @@ commit. The same commit passed ``make ci`` from a clean clone with an empty
 ``HOME``, and the project's own checks (``make own-checks``) passed on the
 same layout.
 
+``make signoff`` was then run from a clean clone of commit ``d76dd1e``, in
+an empty build folder. It rebuilt synthesis to GDS and the views, ran the
+project's own checks, which all passed, and the command gave
+``SIGNOFF PASS smd_slice: 29 passed``, with ``record`` comparing every
+figure within its tolerance of ``runs/signoff.csv``. The layout came out
+the same: the same slack at every stage and the same crossbar figures.
+
 An earlier whole run on the same layout, before the crossing entries, the
 list of unread APB inputs and the last bench fixes, failed on six checks:
 ``structure`` (``paddr[1:0]`` and ``pprot`` unread), ``crossings`` (164

@@ -12,7 +12,8 @@ crossbar, a reorder buffer and the register file.
 
 The block passed sign-off: the whole run `signoff_full` of the sign-off
 command gave SIGNOFF PASS in both modes at SS, TT and FF, and the
-project's own checks passed on the same layout. No item is pending.
+project's own checks passed on the same layout. `make signoff` from a clean
+clone rebuilt the layout and gave SIGNOFF PASS again. No item is pending.
 
 ## Targets and results
 
