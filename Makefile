@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place
 
 include tools/flow.mk
--include tb/bench.mk model/model.mk tools/poppy.mk tools/route.mk
+-include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4

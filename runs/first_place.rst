@@ -28,7 +28,7 @@ of path, measured again on RTL 2, are in `synthesis_derate.rst`_.
 A global route of the placed design had no overflow (usage 7% on M2, 16% on M3, 18% on M4; tightest gcell at
 107% of what detailed routing can fill, on 0.1% of the die).
 
-eqcheck proved the placed netlist equal to the RTL with ``scan_en`` at 0
+The equivalence checker proved the placed netlist equal to the RTL with ``scan_en`` at 0
 and ``scan_out`` removed, in 8 s::
 
     Verdict: EQUIVALENT (exit 0): ... mode replace, with registers free ...
@@ -75,7 +75,7 @@ Core margin of 12 um read from the settings             check_floorplan: FAIL ut
 Die widened to 170 um in the DEF                        check_floorplan: FAIL aspect
 SLVT limit lowered to 1% in copies of the scripts       synthesis and placement: SLVT above the limit
 A cut DEF, and a DEF that is missing                    check_floorplan: unreadable input, exit 2
-One AND2x2 turned into an OR2x2 in the netlist          eqcheck: INCONCLUSIVE, exit 2
+One AND2x2 turned into an OR2x2 in the netlist          equivalence: inconclusive, exit 2
 ======================================================  =================================================
 
 A check of ``touch`` on the settings, the SDC and ``rtl/files.f`` reran no

@@ -4,7 +4,7 @@ Synthesis derate
 On RTL 2 the placed design met 909 ps by +47.3 ps at SS with ideal clocks.
 The clock tree's skew and the routed wires are still to come, so more margin
 was wanted before clock tree synthesis. Synthesis had used the SDC's own 5%
-late derate, and gatesyn builds just fast enough for what it is given:
+late derate, and synthesis builds just fast enough for what it is given:
 its estimate met the clock by 3 ps, and the placed netlist kept 6% SLVT cells
 to get there.
 
