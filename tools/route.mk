@@ -42,7 +42,7 @@ $(FINAL).gds: $(B)/window/smd_slice.odb scripts/merge_gds.py
 	cp $(B)/window/smd_slice.odb $(FINAL).odb
 	$(MERGE_GDS) --def $(FINAL).def --out $@ 2>&1 | tee $(B)/logs/gds.log
 
-# GDS of release 1.0's layout, for the metal-only check
+# GDS of release 1.0's layout, which the frozen design's sign-off reads
 $(B)/eco/smd_slice.gds: $(B)/eco/smd_slice.odb scripts/merge_gds.py
 	@mkdir -p $(B)/logs
 	$(MERGE_GDS) --def $(B)/eco/smd_slice.def --out $@ 2>&1 | tee $(B)/logs/gds_eco.log
@@ -71,7 +71,7 @@ views: $(VIEWS)/smd_slice_ss.lib $(VIEWS)/smd_slice_ff.lib $(VIEWS)/smd_slice.le
 # Sign-off's parasitics of the final layout
 # Each report takes a corner's SPEF from the last sign-off run, but only if
 # that run judged this very DEF.
-SIGNOFF_REPORT := build/signoff/smd_slice/report.json
+SIGNOFF_REPORT := build/signoff/smd_slice_window/report.json
 SIGNOFF_SPEF = $(PYTHON) scripts/signoff_parasitics.py --report $(SIGNOFF_REPORT) --def $(FINAL).def
 
 # Crossbar wires and paths at SS
