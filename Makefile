@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
-include scripts/views.mk scripts/metal_only.mk
+include scripts/views.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4
@@ -21,16 +21,25 @@ signoff-function:
 ci: model-test signoff-function ci-flow
 	@echo "ci: every step passed"
 
-# Whole sign-off: the layout, the project's own checks, the command, then
-# the reports that read its parasitics
+# Whole sign-off: the layout, the project's own checks, the command on the
+# frozen design and on the window stage, then the reports that read the
+# window stage's parasitics
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
-.PHONY: signoff own-checks signoff-reports
-own-checks: check-floorplan check-layout scan-sim xcheck check-views check-metal-only top-trial
+SIGNOFF_CONFIGS := smd_slice smd_slice_window
+.PHONY: signoff own-checks signoff-reports check-releases
+own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 	@echo "own-checks: every check passed"
 
-signoff: layout views own-checks
-	$(SIGNOFF) run signoff/smd_slice.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS)
+# Rebuilt layouts of the releases, by digest
+check-releases:
+	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --build $(B)
+
+signoff: layout $(B)/eco/smd_slice.gds views
+	$(MAKE) --no-print-directory check-releases own-checks
+	@status=0; for config in $(SIGNOFF_CONFIGS); do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; exit $$status
 	$(MAKE) --no-print-directory signoff-reports
 
 signoff-reports: crossbar-report hold-report

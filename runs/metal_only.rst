@@ -1,6 +1,14 @@
 Metal-only check of the window stage
 ====================================
 
+Since release 1.1.1 this check is retired. The sign-off configuration of
+the window stage judges the same with the sign-off command's frozen check,
+and the decks hold the GDS to the database (`frozen_window.rst`_). The
+script, its make target and its planted fault were removed, and this
+record is kept as the history of release 1.1.
+
+.. _frozen_window.rst: frozen_window.rst
+
 Release 1.1 may change only routing metal and vias against release 1.0.
 ``make check-metal-only`` (``scripts/check_metal_only.py``) compares the
 ECO stage's DEF and GDS (release 1.0's layout) with the final DEF and GDS
