@@ -146,3 +146,39 @@ access on M4 and the register-to-register budgets at SS were recomputed and
 found sound. The index output is the tightest port path, because the clock
 enters on the west and the output register sits on the east, and it is
 watched from the first placement.
+
+Plans for releases 1.1.1 and 1.2
+--------------------------------
+
+The plans to sign the window stage off as an ECO and to add the 1.2 GHz
+grade ``smd_slice_1g2`` were worked through against the limits and the
+released figures in the same way. Their period, port, throughput, latency,
+power, drop, SLVT and cell sums agreed. The rows keep that review's
+numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 9
+     - The window configuration's frozen table was planned to compare every
+       pin's shapes, which the cut ``VDD`` and ``VSS`` M7 pins (14 to 15
+       rectangles each) would fail, with a layer list of M6 and M7 alone,
+       which the cut M5 straps, the removed supply vias and the rerouted
+       nets would fail. The name ``smd_slice_window`` had no limits of its
+       own.
+     - Medium
+     - The limits are locked under the window stage's name. The frozen
+       check proved to compare signal pins only, so the supply cut needs no
+       exception, and its layer list names the layers that must not change.
+       The two databases differ on M1 to M7 and V1 to V6 (counts in
+       ``frozen_window``), so the list holds V0, V7 to V9, M8 and M9. Goals
+       bound the cells added, removed, resized and moved at 0 and the nets
+       rerouted at 84.
+     - The whole run of ``smd_slice_window`` in ``signoff_1_1_1``, with the
+       frozen check's items quoted in its record; ``frozen_window``

@@ -615,12 +615,14 @@ the repository and does not run in any check.
 throughput rule over the accepted range.
 
 Beside the sign-off command, these project checks run in ``make signoff``.
-The first seven run before the command, the two reports after it, on its
-parasitics:
+``check-releases`` and the next six run before the command, the two reports
+after it, on the parasitics of the window stage's configuration:
 
 ====================  ==============================================================
 Target                Checks
 ====================  ==============================================================
+``check-releases``    The rebuilt DEF and GDS of the ECO stage and of the window stage
+                      against the digests of releases 1.0 and 1.1
 ``check-floorplan``   Utilization of the outline, aspect, keep-out clear of cells
                       and of M1 to M5, pin edges, SRAM orientation, the 9 scan
                       chains (none ends on a synchronizer's first stage), routing
@@ -634,9 +636,6 @@ Target                Checks
                       2 ps or 2%, the LEF's pins, obstructions and layers, its
                       openings over the keep-out against the final GDS, and each
                       pin's reach past the obstructions
-``check-metal-only``  The window stage against release 1.0's layout: same instances,
-                      pins, rows and blockages, and no change in the GDS but routing
-                      metal and vias
 ``top-trial``         A small top from the views alone, with a stand-in monitor in
                       the keep-out, routed with no violation and no open net, the
                       top's M8 on every M7 strap, and the monitor reached from M8
@@ -646,12 +645,23 @@ Target                Checks
                       and FF, in both modes, with and without input drivers
 ====================  ==============================================================
 
-The sign-off configuration also brings back the faults of design review
+Two sign-off configurations judge the block. ``smd_slice`` judges the
+frozen design, the layout that the stages up to the ECO stage rebuild
+(release 1.0's). ``smd_slice_window`` judges the window stage's layout,
+which is the hand-off, with the same limits and a frozen table whose start
+is the ECO stage's DEF: ports, netlist, clock tree, placement, base layers,
+outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8
+or M9, and goals of no cell added, removed, resized or moved and at most 84
+nets rerouted. The frozen check judges that the window stage changed metal only,
+so the project keeps no check of its own for it.
+
+The frozen design's configuration brings back the faults of design review
 rows 1, 2, 3, 7 and 8 as RTL patches, and the faults check requires the
-named run of the testbench to fail on each. It plants a fault for each
-project check that can fail on a built file: a cell in the keep-out, an
-SLVT share of 51%, a scan input tied low, an APB output left out of reset,
-a model arc moved by 20 ps, the crossbar's parasitics removed, and a cell
-moved and another added after the window stage. The faults check then
-requires each one to fail its check, and each command to pass on a clean
-copy. The scan fault takes about four minutes and runs only at a release.
+named run of the testbench to fail on each. Each configuration plants a
+fault for each project check that can fail on the built files it judges.
+The frozen design's: a cell in the keep-out, a scan input tied low, an APB
+output left out of reset, and a cell moved in release 1.0's rebuilt DEF.
+The window stage's: an SLVT share of 51%, a model arc moved by 20 ps, and
+the crossbar's parasitics removed. The faults check then requires each
+one to fail its check, and each command to pass on a clean copy. The scan
+fault takes about four minutes and runs only at a release.

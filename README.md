@@ -14,17 +14,36 @@ The routed layout of release 1.1 (`make routed-image`, the layout of run
 `signoff_1_1`), with the monitor keep-out empty on every layer left of
 centre.
 
-The block is signed off as release 1.1. The whole sign-off run
-`signoff_1_1`, made by `make signoff` from a clean clone in an empty build
-folder, gave SIGNOFF PASS in both modes at SS, TT and FF, with the planted
-faults caught and the project's own checks passing, the top trial included.
-`make signoff` with `--release` from a clean clone of the release commit
-then passed the release bars (run `release_1_1`). No item is pending.
+The block is signed off as release 1.1.1, whose layout is release 1.1's
+byte for byte. The whole sign-off run `signoff_1_1_1`, made by `make
+signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
+both sign-off configurations in both modes at SS, TT and FF, with the
+planted faults caught and the project's own checks passing, the top trial
+included. `make signoff` with `--release` from a clean clone of the release
+commit then passed the release bars (run `release_1_1_1`). No item is
+pending.
+
+## Sign-off configurations
+
+| Configuration | Judges | Own targets | Own checks named with it |
+|---|---|---|---|
+| `smd_slice` (`signoff/smd_slice.toml`) | The frozen design: synthesis to the ECO stage, whose DEF and GDS are release 1.0's layout | The specification's limits, the outline | Floorplan, scan shift, four-state run, rebuilt release digests |
+| `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout, which is the hand-off, as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
+
+Both include `signoff/smd_slice.common.toml`, which holds the modes, port
+budgets, crossings and outline goals. `make signoff` builds once, checks
+that the rebuilt ECO-stage and final DEF and GDS equal releases 1.0's and
+1.1's (`make check-releases`, digests in `signoff/released_layouts.txt`),
+runs the own checks and both configurations, then the reports on the
+window configuration's parasitics.
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff_1_1` recorded in
-`runs/signoff_1_1.rst` (commit given there) unless the row names another run.
+Figures are those of the hand-off, from the `smd_slice_window` run of the
+whole sign-off run `signoff_1_1_1` recorded in `runs/signoff_1_1_1.rst`
+(commit given there), unless the row names another run. The `smd_slice`
+run of the frozen design repeats release 1.0's figures, given in the same
+record.
 Figures through the SRAMs rest on the kit's typical-only `fakeram_256x64`
 view and are estimates.
 
@@ -43,7 +62,8 @@ view and are estimates.
 | Output delay, index | 455 ps | met | `signoff_1_1` |
 | APB | 5 ns each way | met | `signoff_1_1` |
 | Keep-out | 15 x 15 um left of centre, no cells, reachable by the top | no cell and no block metal on M1 to M7, straps 0.1 um clear; open on M1 to M7 and the Vt layers in the LEF, as the GDS | `make check-layout`, `make check-views`, `window_eco` |
-| Metal-only change from release 1.0 | same cells, pins and non-routing layers | pass, 72 nets rerouted (+551 um), 9 straps cut | `make check-metal-only`, `metal_only`, `window_eco` |
+| Window stage as an ECO on release 1.0 | its own configuration with a frozen table | frozen check passed: 0 cells added, removed, resized or moved, 84 nets rerouted (72 over the keep-out, 10 neighbours, VDD and VSS), +551 um of wire, 9 straps cut | `signoff_1_1_1` (`smd_slice_window`), `frozen_window`, `window_eco` |
+| Released layouts rebuilt | ECO stage = release 1.0, window stage = release 1.1 | DEF and GDS digests equal | `make check-releases` in `signoff_1_1_1` |
 | Top trial | block reached through its views, monitor from M8 | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings, 8 of 8 monitor nets from M8; release 1.0's views fail | `make top-trial`, `top_trial` |
 | Pin edges | ring west, index east, APB south | all 206 pins on their edge | `make check-floorplan` |
 | Signal layers | M1 to M7 | none above M7 | `signoff_1_1` |
@@ -77,8 +97,12 @@ view and are estimates.
 - The top trial judges design rules by its router alone. No rule deck ran
   on a merged GDS of the top, and its monitor is a stand-in of the project's
   own making. Its open check is its own, on the routed DEF.
-- The metal-only check does not judge routing metal and vias, so a
-  rewired net would pass it and is left to LVS.
+- The frozen check of the window stage compares signal pins only, so the
+  cut `VDD` and `VSS` pins are judged by `make check-views` and the top
+  trial, not by it. Its layer list names the layers that must not change,
+  so on M1 to M7 it bounds the change by the number of nets rerouted, not
+  by layer. A change drawn in the GDS alone is left to DRC and LVS, which
+  caught the two that were planted (`frozen_window`).
 - The LEF's pins sit in groups at 0.096 um, each cleared of the obstruction
   by a ring of 0.072 um, which joins the rings of a group. That the rings
   expose no other net's metal rests on a single scan of the routed DEF
@@ -94,6 +118,20 @@ view and are estimates.
 
 ## Release
 
+### Release 1.1.1
+
+Release 1.1.1 changes the sign-off structure only. The window stage, an
+ECO on release 1.0's database, is now judged by a configuration of its
+own, `smd_slice_window`, with the same limits, a frozen table and its own
+targets, and `smd_slice` judges the frozen design, release 1.0's layout.
+The sign-off command's frozen check replaces the project's own metal-only
+check, which was retired with its planted fault. `make signoff` runs both
+configurations and fails if the rebuilt layouts of releases 1.0 and 1.1
+differ from the released ones. The layout is release 1.1's byte for byte
+(final DEF `3f8f2a81...`, GDS `47b3cf69...`).
+
+### Release 1.1
+
 Release 1.1 is commit `e3e1cc3`. The whole sign-off run `signoff_1_1` of
 its design files (commit `fb64425`) gave every figure above and wrote
 `runs/signoff.csv`, and a second `make signoff` with
@@ -108,7 +146,7 @@ the keep-out on M6 and M7, and the abstract obstructed M6 and M7 over it,
 so a monitor placed there could not be connected. A new last layout stage,
 `window`, reroutes those nets around the keep-out and cuts the straps, on
 1.0's final database. The RTL, the netlist, the placement and every cell
-are those of release 1.0, which `make check-metal-only` confirms. The
+are those of release 1.0, which the frozen check confirms. The
 abstract now opens the keep-out on M1 to M7 and the Vt layers and clears a
 ring around each pin, and `make top-trial` routes a small top with a
 monitor in the keep-out through the views.
@@ -146,9 +184,9 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | The layout and views, the project's own checks, the whole sign-off run, then the crossbar and hold reports on its parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | The layout and views, the release digests, the project's own checks, the whole sign-off run of both configurations, then the crossbar and hold reports on the window configuration's parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
-| `make check-metal-only` | The window stage's layout against release 1.0's: same cells, pins and non-routing layers |
+| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1 |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
