@@ -8,11 +8,28 @@ smd_slice,core_area_um2,23730.5
 smd_slice,die_area_um2,25080.5
 smd_slice,excepted_endpoints,488
 smd_slice,exceptions,7
-smd_slice,hold_slack_ns,0.00871
+smd_slice,hold_slack_ns,0.008685
 smd_slice,max_delays_ns,0.909
 smd_slice,period_ns,0.909
-smd_slice,power_mw,32.7613
+smd_slice,power_mw,32.7599
 smd_slice,setup_slack_ns,0.081967
 smd_slice,synth_cells,33590
 smd_slice,timed_endpoints,35320
-smd_slice,wire_length_um,312577
+smd_slice,wire_length_um,312025
+smd_slice_window,bench_clean_latency_cycles,34
+smd_slice_window,bench_grings_per_s,6.6007
+smd_slice_window,bench_workload_window_end_ns,6728.51
+smd_slice_window,bench_workload_window_start_ns,4808.7
+smd_slice_window,cell_area_um2,6620.44
+smd_slice_window,core_area_um2,23730.5
+smd_slice_window,die_area_um2,25080.5
+smd_slice_window,excepted_endpoints,488
+smd_slice_window,exceptions,7
+smd_slice_window,hold_slack_ns,0.00871
+smd_slice_window,max_delays_ns,0.909
+smd_slice_window,period_ns,0.909
+smd_slice_window,power_mw,32.7613
+smd_slice_window,setup_slack_ns,0.081967
+smd_slice_window,synth_cells,33590
+smd_slice_window,timed_endpoints,35320
+smd_slice_window,wire_length_um,312577

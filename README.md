@@ -10,9 +10,9 @@ crossbar, a reorder buffer and the register file.
 
 ![Routed layout of smd_slice](doc/images/routed.png)
 
-The routed layout of release 1.1 (`make routed-image`, the layout of run
-`signoff_1_1`), with the monitor keep-out empty on every layer left of
-centre.
+The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
+layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
+layer left of centre.
 
 The block is signed off as release 1.1.1, whose layout is release 1.1's
 byte for byte. The whole sign-off run `signoff_1_1_1`, made by `make
@@ -20,7 +20,7 @@ signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
 both sign-off configurations in both modes at SS, TT and FF, with the
 planted faults caught and the project's own checks passing, the top trial
 included. `make signoff` with `--release` from a clean clone of the release
-commit then passed the release bars (run `release_1_1_1`). No item is
+commit judges it with the release bars (run `release_1_1_1`). No item is
 pending.
 
 ## Sign-off configurations
@@ -49,33 +49,33 @@ view and are estimates.
 
 | Target | Required | Result | Run |
 |---|---|---|---|
-| Clock `clk_core` | 909 ps (1.1 GHz), setup at SS 0.63 V 100 C | +82.0 ps setup slack | `signoff_1_1` |
-| Hold | SS and FF, 8 ps uncertainty | +8.7 ps at FF, register to register | `signoff_1_1` |
-| Hold at ports, no driver | every input passes at FF | +9.9 ps (`pwdata[13]`) | `make hold-report` after `signoff_1_1` |
-| Throughput | 6.6 G rings/s | 6.6007 rings/ns | bench `workload` in `signoff_1_1` |
-| Latency without conflicts | at most 36 cycles | 34 | bench `clean` in `signoff_1_1` |
+| Clock `clk_core` | 909 ps (1.1 GHz), setup at SS 0.63 V 100 C | +82.0 ps setup slack | `signoff_1_1_1` |
+| Hold | SS and FF, 8 ps uncertainty | +8.7 ps at FF, register to register | `signoff_1_1_1` |
+| Hold at ports, no driver | every input passes at FF | +9.9 ps (`pwdata[13]`) | `make hold-report` after `signoff_1_1_1` |
+| Throughput | 6.6 G rings/s | 6.6007 rings/ns | bench `workload` in `signoff_1_1_1` |
+| Latency without conflicts | at most 36 cycles | 34 | bench `clean` in `signoff_1_1_1` |
 | Lanes | 12 to 20 | 20 | `lane_counts` |
 | Lane occupancy | below 4 x LANES (80) | 37 worst found by search | `model_occupancy` |
-| Placed cells | about 41,000 at 20 lanes | 40,711 | `signoff_1_1` |
-| Outline | aspect 1.0 to 1.2, 46% at the start | die 154.818 x 162.000 um (1.046), 46.0% at the floorplan, 52.0% routed | `make check-floorplan` (`scripts/check_floorplan.py`), `signoff_1_1` |
-| Input delay, ring frame | 364 ps | met | `signoff_1_1` |
-| Output delay, index | 455 ps | met | `signoff_1_1` |
-| APB | 5 ns each way | met | `signoff_1_1` |
+| Placed cells | about 41,000 at 20 lanes | 40,711 | `signoff_1_1_1` |
+| Outline | aspect 1.0 to 1.2, 46% at the start | die 154.818 x 162.000 um (1.046), 46.0% at the floorplan, 52.0% routed | `make check-floorplan` (`scripts/check_floorplan.py`), `signoff_1_1_1` |
+| Input delay, ring frame | 364 ps | met | `signoff_1_1_1` |
+| Output delay, index | 455 ps | met | `signoff_1_1_1` |
+| APB | 5 ns each way | met | `signoff_1_1_1` |
 | Keep-out | 15 x 15 um left of centre, no cells, reachable by the top | no cell and no block metal on M1 to M7, straps 0.1 um clear; open on M1 to M7 and the Vt layers in the LEF, as the GDS | `make check-layout`, `make check-views`, `window_eco` |
 | Window stage as an ECO on release 1.0 | its own configuration with a frozen table | frozen check passed: 0 cells added, removed, resized or moved, 84 nets rerouted (72 over the keep-out, 10 neighbours, VDD and VSS), +551 um of wire, 9 straps cut | `signoff_1_1_1` (`smd_slice_window`), `frozen_window`, `window_eco` |
 | Released layouts rebuilt | ECO stage = release 1.0, window stage = release 1.1 | DEF and GDS digests equal | `make check-releases` in `signoff_1_1_1` |
 | Top trial | block reached through its views, monitor from M8 | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings, 8 of 8 monitor nets from M8; release 1.0's views fail | `make top-trial`, `top_trial` |
 | Pin edges | ring west, index east, APB south | all 206 pins on their edge | `make check-floorplan` |
-| Signal layers | M1 to M7 | none above M7 | `signoff_1_1` |
+| Signal layers | M1 to M7 | none above M7 | `signoff_1_1_1` |
 | Global-route overflow | 0 | 0 (19.3% of tracks) | `make check-layout` (`scripts/check_layout.py`) |
-| Static IR drop | at most 3% per rail | 0.42% worst rail | `signoff_1_1` |
-| SLVT share | at most 25% of cells | 2.4% | `make check-layout` (`scripts/check_layout.py`) on `signoff_1_1`'s layout |
-| Clock skew | reported | 21.7 ps at the port registers (sign-off); insertion spread 39 ps at FF, 66 ps at SS over all sinks | `signoff_1_1`, `make check-layout` |
-| DRC, LVS | clean | 0 markers, pass | `signoff_1_1` |
-| Crossbar | wire length by layer, worst slack at sign-off | read data 44,894 um, +404.5 ps; address 20,072 um, +200.2 ps, on sign-off's SS parasitics | `make crossbar-report` after `signoff_1_1` |
+| Static IR drop | at most 3% per rail | 0.42% worst rail | `signoff_1_1_1` |
+| SLVT share | at most 25% of cells | 2.4% | `make check-layout` (`scripts/check_layout.py`) on `signoff_1_1_1`'s layout |
+| Clock skew | reported | 21.7 ps at the port registers (sign-off); insertion spread 39 ps at FF, 66 ps at SS over all sinks | `signoff_1_1_1`, `make check-layout` |
+| DRC, LVS | clean | 0 markers, pass | `signoff_1_1_1` |
+| Crossbar | wire length by layer, worst slack at sign-off | read data 44,894 um, +404.5 ps; address 20,072 um, +200.2 ps, on sign-off's SS parasitics | `make crossbar-report` after `signoff_1_1_1` |
 | Scan | 8 chains in `clk_core`, 1 in `pclk` | all 9 shift clean | `make scan-sim` |
 | Four-state run | no control output unknown after reset | pass | `make xcheck` |
-| Timing models | agree with the block | within 0.51 ps at SS and 0.23 ps at FF | `make check-views` in `signoff_1_1` |
+| Timing models | agree with the block | within 0.51 ps at SS and 0.23 ps at FF | `make check-views` in `signoff_1_1_1` |
 | Flat timing across a hierarchy | timed flat | not applicable: the block is flat, with no hardened partition inside | none |
 
 ## Known limits
@@ -129,6 +129,16 @@ check, which was retired with its planted fault. `make signoff` runs both
 configurations and fails if the rebuilt layouts of releases 1.0 and 1.1
 differ from the released ones. The layout is release 1.1's byte for byte
 (final DEF `3f8f2a81...`, GDS `47b3cf69...`).
+
+The whole run `signoff_1_1_1` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `9468d36`, `runs/signoff_1_1_1.rst`) gave SIGNOFF PASS for
+both configurations: `smd_slice` 29 passed, with its 17 recorded figures
+equal to release 1.0's record (setup +82.0 ps, hold +8.7 ps, 312,025 um of
+wire, 32.76 mW), and `smd_slice_window` 30 passed, the frozen check's 14
+items and the goals of 0 cells changed and 84 nets rerouted included, with
+release 1.1's figures above. The release commit is the one that records
+that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
+clean clone of it applies the release bars (`runs/release_1_1_1.rst`).
 
 ### Release 1.1
 
