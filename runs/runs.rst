@@ -33,6 +33,7 @@ Run                    Netlist                         Stage reached       WNS (
 `release_1_1`_         RTL 3, LANES 20, 33,590 cells   sign-off, release   +82.0     0         +8.7       0         0      12,340
 `frozen_window`_        window stage, frozen check      sign-off, frozen    --        --        --         --        --     --
 `signoff_1_1_1`_       RTL 3, LANES 20, 33,590 cells   sign-off, whole     +82.0     0         +8.7       0         0      12,340
+`release_1_1_1`_       RTL 3, LANES 20, 33,590 cells   sign-off, release   +82.0     0         +8.7       0         0      12,340
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -91,12 +92,14 @@ commit judged with the release bars.
 ``frozen_window`` tried the frozen check's keys on release 1.1's layouts
 and planted GDS-only changes for the decks. ``signoff_1_1_1`` is the first
 whole run of both sign-off configurations, the frozen design and the
-window stage, from a clean clone.
+window stage, from a clean clone, and ``release_1_1_1`` its release
+commit judged with the release bars.
 
 .. _window_eco: window_eco.rst
 .. _top_trial: top_trial.rst
 .. _frozen_window: frozen_window.rst
 .. _signoff_1_1_1: signoff_1_1_1.rst
+.. _release_1_1_1: release_1_1_1.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _metal_only: metal_only.rst

@@ -20,7 +20,7 @@ signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
 both sign-off configurations in both modes at SS, TT and FF, with the
 planted faults caught and the project's own checks passing, the top trial
 included. `make signoff` with `--release` from a clean clone of the release
-commit judges it with the release bars (run `release_1_1_1`). No item is
+commit then passed the release bars (run `release_1_1_1`). No item is
 pending.
 
 ## Sign-off configurations
@@ -136,9 +136,10 @@ both configurations: `smd_slice` 29 passed, with its 17 recorded figures
 equal to release 1.0's record (setup +82.0 ps, hold +8.7 ps, 312,025 um of
 wire, 32.76 mW), and `smd_slice_window` 30 passed, the frozen check's 14
 items and the goals of 0 cells changed and 84 nets rerouted included, with
-release 1.1's figures above. The release commit is the one that records
+release 1.1's figures above. Release 1.1.1 is commit `37bc878`, which records
 that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
-clean clone of it applies the release bars (`runs/release_1_1_1.rst`).
+clean clone of it passed the release bars for both configurations, with
+the same figures (run `release_1_1_1`, `runs/release_1_1_1.rst`).
 
 ### Release 1.1
 
