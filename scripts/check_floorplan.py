@@ -51,9 +51,9 @@ class Report:
         self.failed += not passed
 
 
-def read_settings(path):
-    """Scalar and brace-list settings of the flow, as 'set NAME VALUE' lines."""
-    settings = {}
+def read_settings(path, settings=None):
+    """Scalar and brace-list settings of the flow, as 'set NAME VALUE' lines, over those given."""
+    settings = dict(settings or {})
     for line in path.read_text().splitlines():
         found = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
         if found:
@@ -239,12 +239,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="placed DEF")
     parser.add_argument("--floorplan", type=Path, help="DEF of the floorplan stage, for the utilization basis")
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--settings", type=Path, action="append",
+                        help="layout settings, each read over the ones before (default flow/settings.tcl)")
     args = parser.parse_args()
     report = Report()
 
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings or [ROOT / "flow" / "settings.tcl"]:
+        settings = read_settings(path, settings)
     lef_paths = [platform / "lef" / name for name in (
         "asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
         f"{settings.get('macro_master', 'fakeram_256x64')}.lef")]

@@ -14,6 +14,7 @@ FORBIDDEN_LAYERS = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 VIA_LAYERS = ["V1", "V2", "V3", "V4", "V5", "V6"]
 IMPLANT_LAYERS = ["LVTN", "LVTP", "SLVTN", "SLVTP"]
 OPENING_TOLERANCE_UM2 = 1e-4
+SUPPLY_PIN_LAYER = "M7"
 DESIGN = "smd_slice"
 
 
@@ -1264,6 +1265,81 @@ def check_pin_reach(report, lef, die, units, tech):
         print(f"{layer}: {total} pin shapes, {failed} pins unreachable")
 
 
+def check_reference(report, lef, reference, units, path):
+    print(f"== Against the reference abstract {path}")
+    if lef["size"] != reference["size"]:
+        report.fail("reference", f"SIZE {microns(lef['size'], units)} differs from the reference's "
+                                 f"{microns(reference['size'], units)}")
+
+    def describe(shapes):
+        return "; ".join(f"{layer} {microns(rect, units)}" for layer, rect in shapes[:3]) or "none"
+
+    # Compare signal pins: name, direction, layer and rectangles
+    def signals(macro):
+        return {name: pin for name, pin in macro["pins"].items() if (pin["use"] or "SIGNAL") not in ("POWER", "GROUND")}
+
+    own, wanted = signals(lef), signals(reference)
+    for name in sorted(set(own) | set(wanted)):
+        if name not in own:
+            report.fail("reference pins", f"{name} is a signal pin of the reference but not of this LEF")
+            continue
+        if name not in wanted:
+            report.fail("reference pins", f"{name} is a signal pin of this LEF but not of the reference")
+            continue
+        a, b = own[name], wanted[name]
+        if (a["direction"] or "").upper() != (b["direction"] or "").upper():
+            report.fail("reference pins", f"{name}: direction {a['direction']}, {b['direction']} in the reference")
+        if sorted(a["shapes"]) != sorted(b["shapes"]):
+            only_own = sorted(set(a["shapes"]) - set(b["shapes"]))
+            only_reference = sorted(set(b["shapes"]) - set(a["shapes"]))
+            report.fail("reference pins", f"{name}: here {describe(only_own)}; in the reference {describe(only_reference)}")
+    print(f"signal pins: {len(own)} here, {len(wanted)} in the reference")
+
+    # Compare the supply pins on M7 rectangle by rectangle
+    # The top's V7 land where its M8 crosses these straps, so a strap that is
+    # moved, cut elsewhere or shortened breaks a top made for the reference.
+    def supplies(macro):
+        found = {}
+        for name, pin in macro["pins"].items():
+            if pin["use"] in ("POWER", "GROUND"):
+                found[name] = sorted(rect for layer, rect in pin["shapes"] if layer == SUPPLY_PIN_LAYER)
+        return found
+
+    own, wanted = supplies(lef), supplies(reference)
+    for name in sorted(set(own) | set(wanted)):
+        a, b = own.get(name), wanted.get(name)
+        if a is None or b is None:
+            report.fail("reference supplies", f"{name} is a supply pin of {'the reference' if a is None else 'this LEF'} only")
+        elif a != b:
+            only_own = [(SUPPLY_PIN_LAYER, rect) for rect in sorted(set(a) - set(b))]
+            only_reference = [(SUPPLY_PIN_LAYER, rect) for rect in sorted(set(b) - set(a))]
+            report.fail("reference supplies", f"{name}: {len(a)} {SUPPLY_PIN_LAYER} shapes here, {len(b)} in the reference; "
+                                              f"here {describe(only_own)}; in the reference {describe(only_reference)}")
+    print(f"{SUPPLY_PIN_LAYER} supply shapes: " + ", ".join(
+        f"{name} {len(rects)} here, {len(wanted.get(name, []))} in the reference" for name, rects in sorted(own.items())))
+
+    # Compare the obstructed area of each layer
+    db = klayout_db()
+    layers = sorted({layer for layer, _ in lef["obstructions"]} | {layer for layer, _ in reference["obstructions"]})
+    differing = []
+    for layer in layers:
+        regions = []
+        for macro in (lef, reference):
+            region = db.Region()
+            for name, rect in macro["obstructions"]:
+                if name == layer:
+                    region.insert(db.Box(*rect))
+            regions.append(region.merged())
+        difference = regions[0] ^ regions[1]
+        if not difference.is_empty():
+            bounds = difference.bbox()
+            differing.append(layer)
+            report.fail("reference obstructions", f"{layer}: the obstructions differ from the reference's over "
+                                                  f"{difference.area() / units / units:.4f} um2 within "
+                                                  f"{microns((bounds.left, bounds.bottom, bounds.right, bounds.top), units)}")
+    print(f"obstructions: {len(layers) - len(differing)} of {len(layers)} layers cover the same area as in the reference")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--model", action="append", default=[], metavar="CORNER=LIB", help="a corner's Liberty model")
@@ -1275,6 +1351,7 @@ def main():
     parser.add_argument("--gds", required=True, help="the final GDS")
     parser.add_argument("--keepout-def", help="the DEF whose placement blockage is the keep-out (default: --def)")
     parser.add_argument("--tech-lef", required=True, help="the kit's technology LEF")
+    parser.add_argument("--reference-lef", help="an abstract that this one must match in pins, supplies and obstructions")
     parser.add_argument("--lyt", required=True, help="the kit's KLayout technology, as the GDS merge reads it")
     parser.add_argument("--skip-timing", action="store_true",
                         help="for tests of the abstract only: leave out the models, timing and netlist")
@@ -1302,6 +1379,7 @@ def main():
         keepout_path = args.keepout_def or args.layout
         keepout_layout = layout if keepout_path == args.layout else read_def(keepout_path)
         lef = read_lef(args.lef, layout["units"])
+        reference = read_lef(args.reference_lef, layout["units"]) if args.reference_lef else None
         tech = read_tech_lef(args.tech_lef)
         layers = opening_layers(tech)
         layer_map = read_layer_map(args.lyt, layers)
@@ -1328,6 +1406,8 @@ def main():
                 f"{name} {' '.join(f'{n}/{d}' for n, d in pairs)} ({source})" for name, (pairs, source) in layer_map.items()))
             check_keepout(report, lef, keepout, layout["units"], args.gds, layer_map)
         check_pin_reach(report, lef, layout["die"], layout["units"], tech)
+        if reference:
+            check_reference(report, lef, reference, layout["units"], args.reference_lef)
     except CheckError as error:
         report.fail("abstract", str(error))
     print("== Result")
@@ -1338,6 +1418,8 @@ def main():
         print("check-views: FAIL: " + ", ".join(f"{count} in {section}" for section, count in sections.items()))
         return 1
     checked = "LEF pins, obstructions and layers, keep-out openings against the GDS, pin reach"
+    if reference:
+        checked += f", pins, {SUPPLY_PIN_LAYER} supplies and obstructions as in {args.reference_lef}"
     if args.skip_timing:
         print(f"check-views: PASS, timing not checked: {checked}")
     else:

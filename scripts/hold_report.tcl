@@ -1,6 +1,11 @@
 # Hold and setup by kind of path
 
-source [file join [file dirname [info script]] .. flow common.tcl]
+# Take the settings of the release's flow, or of the folder in REPORT_FLOW
+set flow_folder flow
+if {[info exists ::env(REPORT_FLOW)] && $::env(REPORT_FLOW) ne ""} {
+    set flow_folder $::env(REPORT_FLOW)
+}
+source [file join [file dirname [info script]] .. $flow_folder common.tcl]
 
 # Take the corner, mode and drivers
 set corner [string tolower $::env(HOLD_CORNER)]

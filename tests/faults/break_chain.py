@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Broken scan chain"""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -10,8 +11,13 @@ SCAN_FLOP = re.compile(r"^\s*SDFH\w+\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 
 
 def main():
-    print(f"break_chain: reading {FINAL_NETLIST}", flush=True)
-    text = FINAL_NETLIST.read_text()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", type=Path, default=FINAL_NETLIST, help="the final netlist, relative")
+    netlist = parser.parse_args().netlist
+    if netlist.is_absolute():
+        sys.exit("break_chain: give the netlist as a relative path, so that only this copy is damaged")
+    print(f"break_chain: reading {netlist}", flush=True)
+    text = netlist.read_text()
     flops = list(SCAN_FLOP.finditer(text))
 
     # Map each QN net to its flop
@@ -32,7 +38,7 @@ def main():
     # Tie its scan input low, so that the rest of the chain shifts zeros
     start = flop.start(2) + scan_input.start()
     end = flop.start(2) + scan_input.end()
-    FINAL_NETLIST.write_text(text[:start] + ".SI(1'b0)" + text[end:])
+    netlist.write_text(text[:start] + ".SI(1'b0)" + text[end:])
     print(f"break_chain: {len(flops)} scan flops; tied SI of {flop[1]} low, "
           f"cut from {outputs[scan_input[1]]} (net {scan_input[1]})", flush=True)
 

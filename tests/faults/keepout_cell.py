@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Cell in the keep-out"""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -11,8 +12,13 @@ ROW = 270
 
 
 def main():
-    print(f"keepout_cell: reading {PLACED_DEF}", flush=True)
-    text = PLACED_DEF.read_text()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed_def", type=Path, default=PLACED_DEF, help="the placed DEF, relative")
+    placed_def = parser.parse_args().placed_def
+    if placed_def.is_absolute():
+        sys.exit("keepout_cell: give the DEF as a relative path, so that only this copy is damaged")
+    print(f"keepout_cell: reading {placed_def}", flush=True)
+    text = placed_def.read_text()
 
     # Find the keep-out as the placement blockage
     blockage = re.search(r"^\s*- PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M)
@@ -30,7 +36,7 @@ def main():
     x = (x1 + x2) // 2 // SITE * SITE
     y = (y1 + y2) // 2 // ROW * ROW
     moved = f"{cell[1]}( {x} {y} ) {cell[6]} ;"
-    PLACED_DEF.write_text(text[:cell.start()] + moved + text[cell.end():])
+    placed_def.write_text(text[:cell.start()] + moved + text[cell.end():])
     print(f"keepout_cell: moved {cell[2]} ({cell[3]}) from ({cell[4]}, {cell[5]}) to ({x}, {y}), "
           f"inside the keep-out ({x1}, {y1}) ({x2}, {y2})", flush=True)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """SLVT cells past their share"""
 
+import argparse
 import re
 import sys
 from pathlib import Path
@@ -10,8 +11,13 @@ NOT_LOGIC = ("FILLER", "TAPCELL", "DECAP")
 
 
 def main():
-    print(f"slvt_share: reading {FINAL_DEF}", flush=True)
-    text = FINAL_DEF.read_text()
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="final_def", type=Path, default=FINAL_DEF, help="the final DEF, relative")
+    final_def = parser.parse_args().final_def
+    if final_def.is_absolute():
+        sys.exit("slvt_share: give the DEF as a relative path, so that only this copy is damaged")
+    print(f"slvt_share: reading {final_def}", flush=True)
+    text = final_def.read_text()
     components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
     if not components:
         sys.exit("slvt_share: the final DEF has no COMPONENTS section")
@@ -29,7 +35,7 @@ def main():
             swapped += 1
 
     body = "".join(lines)
-    FINAL_DEF.write_text(text[:components.start(1)] + body + text[components.end(1):])
+    final_def.write_text(text[:components.start(1)] + body + text[components.end(1):])
     print(f"slvt_share: swapped {swapped} of {seen} LVT logic cells to SLVT", flush=True)
 
 
