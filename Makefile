@@ -21,12 +21,12 @@ signoff-function:
 ci: model-test signoff-function ci-flow
 	@echo "ci: every step passed"
 
-# Whole sign-off: the layout, the project's own checks, the command on the
-# frozen design and on the window stage, then the reports that read the
-# window stage's parasitics
+# Whole sign-off: both layouts, the project's own checks, the command on the
+# frozen design, the window stage and the 1.2 GHz grade, then the reports
+# that read the parasitics of the window stage and of the grade
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := smd_slice smd_slice_window
+SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2
 .PHONY: signoff own-checks signoff-reports check-releases
 own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 	@echo "own-checks: every check passed"
@@ -35,12 +35,12 @@ own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 check-releases:
 	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --build $(B)
 
-signoff: layout $(B)/eco/smd_slice.gds views
-	$(MAKE) --no-print-directory check-releases own-checks
+signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views
+	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; exit $$status
-	$(MAKE) --no-print-directory signoff-reports
+	$(MAKE) --no-print-directory signoff-reports grade-signoff-reports
 
 signoff-reports: crossbar-report hold-report
 	@echo "signoff-reports: every report written"
@@ -61,3 +61,6 @@ release-1.0-views:
 	$(MAKE) -C $(RELEASE_1_0_DIR)/src views FLOW_BUILD_DIR=build/flow 2>&1 | tail -5
 	@echo "release-1.0-views: $(RELEASE_1_0_DIR)/src/build/flow/views"
 include top/top.mk
+
+# The 1.2 GHz grade, in a build folder of its own
+include tools/grade.mk tools/grade_checks.mk

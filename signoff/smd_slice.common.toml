@@ -1,15 +1,5 @@
-# The design's modes, ports, crossings and outline, judged the same in
-# the frozen design and the window stage
-
-# functional mode: clk_core at 909 ps, pclk at 10 ns
-[[mode]]
-name = "func"
-sdc = ["constraints/smd_slice.sdc"]
-
-# scan shift: both clocks at 10 ns, scan_en held high
-[[mode]]
-name = "shift"
-sdc = ["constraints/smd_slice.sdc"]
+# The design's macros, scan, port budgets, crossings and outline, judged
+# the same in every configuration
 
 [[macro]]
 name = "fakeram_256x64"

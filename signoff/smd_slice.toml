@@ -7,6 +7,16 @@ synth = "build/flow/synth/smd_slice.v"
 def = "build/flow/eco/smd_slice.def"
 gds = "build/flow/eco/smd_slice.gds"
 
+# functional mode: clk_core at 909 ps, pclk at 10 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/smd_slice.sdc"]
+
+# scan shift: both clocks at 10 ns, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/smd_slice.sdc"]
+
 # planted faults of the project's own checks
 [[fault]]
 name = "keepout_cell"

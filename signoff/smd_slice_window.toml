@@ -7,6 +7,16 @@ synth = "build/flow/synth/smd_slice.v"
 def = "build/flow/final/smd_slice.def"
 gds = "build/flow/final/smd_slice.gds"
 
+# functional mode: clk_core at 909 ps, pclk at 10 ns
+[[mode]]
+name = "func"
+sdc = ["constraints/smd_slice.sdc"]
+
+# scan shift: both clocks at 10 ns, scan_en held high
+[[mode]]
+name = "shift"
+sdc = ["constraints/smd_slice.sdc"]
+
 # The window stage on release 1.0's database
 # layers names the layers whose wires and vias must stay as they were. The
 # stage rerouted signal nets on M1 to M7 (V1 to V6) and cut straps on M5 to
