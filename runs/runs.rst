@@ -34,6 +34,11 @@ Run                    Netlist                         Stage reached       WNS (
 `frozen_window`_        window stage, frozen check      sign-off, frozen    --        --        --         --        --     --
 `signoff_1_1_1`_       RTL 3, LANES 20, 33,590 cells   sign-off, whole     +82.0     0         +8.7       0         0      12,340
 `release_1_1_1`_       RTL 3, LANES 20, 33,590 cells   sign-off, release   +82.0     0         +8.7       0         0      12,340
+`grade_baseline`_      1.1's layout at 833 ps          sign-off, timing    +6.0      0         +8.7       0         0      12,340
+`grade_layout`_        grade, first grid, 35,888       sign-off, decks     +72.8     0         +8.0       0         0      --
+`grade_layout`_        grade, 35,888 cells             sign-off, decks     +56.9     0         +8.4       0         0      --
+`grade_checks`_        grade, 35,888 cells             own checks          +56.9     0         +8.4       0         0      --
+`grade_bench_lanes`_   RTL 3 at 833 ps, 12 and 20      testbench           --        --        --         --        --     --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -100,6 +105,20 @@ commit judged with the release bars.
 .. _frozen_window: frozen_window.rst
 .. _signoff_1_1_1: signoff_1_1_1.rst
 .. _release_1_1_1: release_1_1_1.rst
+
+The grade rows are the 1.2 GHz grade ``smd_slice_1g2``, timed at 833 ps.
+``grade_baseline`` puts the grade's constraints on release 1.1's layout.
+``grade_layout`` is the grade's own layout, first with a grid that stopped
+some straps short of the keep-out and then with release 1.1's grid, and
+``grade_checks`` its own checks. Their area is left out, because sign-off
+gives the cell area alone (6,604.6 um2 against release 1.1's 6,620.4 um2).
+``grade_bench_lanes`` is the testbench at 833 ps on the RTL at 12 and 20
+lanes.
+
+.. _grade_baseline: grade_baseline.rst
+.. _grade_layout: grade_layout.rst
+.. _grade_checks: grade_checks.rst
+.. _grade_bench_lanes: grade_bench_lanes.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _metal_only: metal_only.rst
