@@ -165,6 +165,34 @@ numbers.
      - Severity
      - Fix
      - Covered by
+   * - 7
+     - An RTL change for the grade would have changed release 1.1's layout
+       too. The stages up to the ECO stage would no longer give release
+       1.0's DEF (``ef32452f...``), ``smd_slice`` would judge a layout that
+       was never released, and the window configuration's frozen start
+       would move. Switches for the grade in the floorplan and grid scripts
+       would edit frozen scripts the same way.
+     - High
+     - The RTL and every stage script of releases 1.0 and 1.1 stay as they
+       are. The grade has its own settings, floorplan and grid scripts in
+       ``flow_1g2/`` and links to the release's other stages, and needed no
+       RTL change. ``make signoff`` compares the rebuilt 1.0 and 1.1 DEF
+       and GDS with the releases' digests.
+     - ``check-releases`` in the whole run ``signoff_1_2`` from a clean
+       clone after the grade landed, and the planted fault
+       ``released_layout_changed``
+   * - 8
+     - Clean latency is 34 cycles against 36. A register between the bank
+       grant and the lane's advance makes every grant after the first take
+       two cycles, so a dense frame takes 56 cycles and holds its lane for
+       51, past the 48 that 12 lanes give.
+     - Medium
+     - No register was added. The loop is closed in the layout at 833 ps
+       with +108.1 ps of setup at SS (+76.8 ps on release 1.1's layout),
+       so no cycle was added anywhere.
+     - The locked testbench at 833 ps at 12 and 20 lanes (7.2029 rings/ns,
+       34 cycles, ``grade_bench_lanes``), the grant loop in
+       ``grade_layout``, and the grade's sign-off in ``signoff_1_2``
    * - 9
      - The window configuration's frozen table was planned to compare every
        pin's shapes, which the cut ``VDD`` and ``VSS`` M7 pins (14 to 15

@@ -384,6 +384,58 @@ final netlist. ``make scan-sim`` shifted a pattern through all nine chains
 of the final netlist in run ``signoff_1_1``. The equivalence checks of
 sign-off compare the netlist with ``scan_en`` at 0 only.
 
+The 1.2 GHz grade
+-----------------
+
+``smd_slice_1g2`` is the same block laid out again for a 144 GBd bin, with
+``clk_core`` at 833 ps (1.2 GHz), 120 symbols a cycle and 7.2 G rings/s.
+It has the same RTL, ports and registers, so the firmware and the
+interface are unchanged. ``make grade-views`` writes its views to
+``build/grade/views/`` under the same file names as release 1.1's: GDS,
+LEF, netlist, SS and FF SPEF, SDC at 833 ps, and SS and FF Liberty.
+
+Its LEF is byte for byte release 1.1's, so a top placed and routed for
+1.1 takes the grade without moving a wire. The outline (154.818 x 162.000
+um), the 204 signal pins and their places, the monitor keep-out at
+(51.840, 73.440) to (66.840, 88.440), open on M1 to M7 and the Vt layers,
+and the 15 M7 shapes of each of ``VDD`` and ``VSS``, with the straps
+stopping 0.1 um from the keep-out, are all identical. ``make
+grade-check-views`` compares the grade's LEF with release 1.1's pin by pin,
+strap by strap and layer by layer, and the top trial on the grade's views
+gave the same routed top as on 1.1's (run ``grade_checks``).
+
+What differs is the inside of the block, so the top must be timed again
+with the grade's models, netlist and SPEF. The grade keeps the port
+budgets of 1.1 (ring input 364 ps, index output 455 ps, APB 5 ns), so the
+block's own share of each port path is 76 ps shorter.
+
+=========================================  ===============  ===============
+Figure                                     Release 1.1      Grade
+=========================================  ===============  ===============
+Ring input setup in the SS model           147.0 ps         139.9 ps
+Latest clock to output in the SS model     447.0 ps         410.7 ps
+Ring input hold in the FF model            84.6 ps          90.3 ps
+Hold at FF, register to register           +8.7 ps          +8.4 ps
+Hold at FF, inputs without drivers         +9.9 ps          +7.8 ps
+Hold at FF, inputs with drivers            +15.6 ps         +12.9 ps
+Hold at FF, outputs                        +38.4 ps         +37.3 ps
+Power on the workload                      32.76 mW         35.53 mW
+Static drop, VDD and VSS                   0.42%, 0.36%     0.48%, 0.44%
+=========================================  ===============  ===============
+
+The grade's figures come from runs ``grade_layout`` and ``grade_checks``,
+1.1's from ``signoff_1_1_1``. The ring input must be held 5.7 ps longer
+at FF than for 1.1. The worst drop of both lies at ``sram_clock_buffer_0``.
+Power rises 8.4% for 9.1% more clock, most of it in the SRAMs (26.9 mW
+against 24.7 mW).
+
+To pick a grade, point the top's flow at one views folder or the other.
+The two cannot be mixed in one instance, and the top's clock to each
+instance must match its grade: 909 ps for ``build/flow/views`` and 833 ps
+for ``build/grade/views``. Keep the 4 to 6 ps of margin for flat timing
+inside the block's hold figures above, which leaves the grade 2.4 ps
+beyond it register to register.
+
 Known limits
 ------------
 

@@ -237,6 +237,10 @@ Clock           Functional          Scan shift   Note
 ``pclk``        10 ns (100 MHz)     10 ns        Asynchronous to ``clk_core``
 ==============  ==================  ===========  ======================================
 
+The 1.2 GHz grade ``smd_slice_1g2`` runs ``clk_core`` at 833 ps for a
+144 GBd bin, with the same RTL, modes and ``pclk``. It delivers 24 rings
+every 4 cycles there too, 7.2 G rings/s, with the same 34-cycle latency.
+
 The modes are ``func`` (``scan_en`` 0) and ``shift`` (``scan_en`` 1). Both
 clocks run at 100 MHz in ``shift``.
 
@@ -357,6 +361,10 @@ clock close to the mean arrival, and the clock enters on the west while the
 output register sits on the east. The index output is therefore the
 tightest port path and is watched from the first placement.
 
+The grade keeps every budget above, the port delays included, so at 833 ps
+the ring input leaves 442 ps after uncertainty and the index output 351
+ps. Its crossing and reset bounds are one period of 833 ps.
+
 Floorplan
 ---------
 
@@ -456,6 +464,10 @@ Keep-out
     its supply from the top's M8 and M9 grid. A top trial built from the
     views routes a stand-in monitor in the keep-out from M8 with no
     violation (run ``top_trial``), where release 1.0's views failed.
+
+    The 1.2 GHz grade is laid out anew, so its floorplan blocks M1 to M7
+    over the keep-out and its grid stops the straps 0.1 um clear of it, with
+    no window stage. Its pins, straps and abstract equal release 1.1's.
 
 Arbiter and crossbar
     The arbiter and the address select sit just east of the keep-out, at
@@ -665,3 +677,12 @@ The window stage's: an SLVT share of 51%, a model arc moved by 20 ps, and
 the crossbar's parasitics removed. The faults check then requires each
 one to fail its check, and each command to pass on a clean copy. The scan
 fault takes about four minutes and runs only at a release.
+
+The 1.2 GHz grade has a third configuration, ``smd_slice_1g2``, with its
+own limits at 833 ps and the same checks under ``grade-`` names (``make
+grade-own-checks`` before the command, ``make grade-signoff-reports``
+after it on the grade's parasitics). Its ``grade-check-views`` also
+compares the grade's LEF with release 1.1's, pin by pin, strap by strap
+and layer by layer. Its faults are those of the frozen design and the
+window stage that apply to a layout, planted in the grade's files, and a
+pin moved by one track in the grade's LEF.

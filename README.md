@@ -29,13 +29,15 @@ pending.
 |---|---|---|---|
 | `smd_slice` (`signoff/smd_slice.toml`) | The frozen design: synthesis to the ECO stage, whose DEF and GDS are release 1.0's layout | The specification's limits, the outline | Floorplan, scan shift, four-state run, rebuilt release digests |
 | `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout, which is the hand-off, as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
+| `smd_slice_1g2` (`signoff/smd_slice_1g2.toml`) | The 1.2 GHz grade: the same RTL laid out again for `clk_core` at 833 ps, in `build/grade` | Its own limits at 833 ps (the same budgets, uncertainty and outline, 7.2 G rings/s), pins and supplies equal to release 1.1's | `grade-check-floorplan`, `grade-check-layout`, `grade-check-pins`, `grade-scan-sim`, `grade-check-views` (with release 1.1's LEF as reference), `grade-top-trial`, the grade's crossbar and hold reports |
 
-Both include `signoff/smd_slice.common.toml`, which holds the modes, port
-budgets, crossings and outline goals. `make signoff` builds once, checks
-that the rebuilt ECO-stage and final DEF and GDS equal releases 1.0's and
-1.1's (`make check-releases`, digests in `signoff/released_layouts.txt`),
-runs the own checks and both configurations, then the reports on the
-window configuration's parasitics.
+All three include `signoff/smd_slice.common.toml`, which holds the port
+budgets, scan, crossings and outline goals, and give their own modes and
+SDC. `make signoff` builds both layouts once, checks that the rebuilt
+ECO-stage and final DEF and GDS equal releases 1.0's and 1.1's (`make
+check-releases`, digests in `signoff/released_layouts.txt`), runs the own
+checks of both and the three configurations, then the reports on the
+parasitics of the window stage and of the grade.
 
 ## Targets and results
 
@@ -195,11 +197,13 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | The layout and views, the release digests, the project's own checks, the whole sign-off run of both configurations, then the crossbar and hold reports on the window configuration's parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | Both layouts and their views, the release digests, the own checks, the whole sign-off run of the three configurations, then the crossbar and hold reports on the parasitics of the window stage and of the grade (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
 | `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1 |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
+| `make grade-layout` / `make grade-views` | The 1.2 GHz grade to GDS in `build/grade/final/`, and its views in `build/grade/views/` |
+| `make grade-own-checks` | The grade's own checks: floorplan, layout, pins against release 1.1, scan shift, the four-state run, views against its layout and against release 1.1's LEF, top trial |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
 | `make model-test` / `make model-search` | Reference model tests and the lane occupancy search |
 | `make units-image` | The picture of the placed cells by unit in `doc/images/` |
