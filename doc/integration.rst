@@ -423,8 +423,9 @@ Power on the workload                      32.76 mW         35.53 mW
 Static drop, VDD and VSS                   0.42%, 0.36%     0.48%, 0.44%
 =========================================  ===============  ===============
 
-The grade's figures come from runs ``grade_layout`` and ``grade_checks``,
-1.1's from ``signoff_1_1_1``. The ring input must be held 5.7 ps longer
+The grade's figures come from the whole run ``signoff_1_2`` and the
+reports after it, the model figures from ``grade_checks``. Release 1.1's
+come from ``signoff_1_1_1``. The ring input must be held 5.7 ps longer
 at FF than for 1.1. The worst drop of both lies at ``sram_clock_buffer_0``.
 Power rises 8.4% for 9.1% more clock, most of it in the SRAMs (26.9 mW
 against 24.7 mW).

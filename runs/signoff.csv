@@ -16,6 +16,23 @@ smd_slice,setup_slack_ns,0.081967
 smd_slice,synth_cells,33590
 smd_slice,timed_endpoints,35320
 smd_slice,wire_length_um,312025
+smd_slice_1g2,bench_clean_latency_cycles,34
+smd_slice_1g2,bench_grings_per_s,7.2029
+smd_slice_1g2,bench_workload_window_end_ns,6550.05
+smd_slice_1g2,bench_workload_window_start_ns,4790.75
+smd_slice_1g2,cell_area_um2,6604.62
+smd_slice_1g2,core_area_um2,23730.5
+smd_slice_1g2,die_area_um2,25080.5
+smd_slice_1g2,excepted_endpoints,488
+smd_slice_1g2,exceptions,7
+smd_slice_1g2,hold_slack_ns,0.008383
+smd_slice_1g2,max_delays_ns,0.833
+smd_slice_1g2,period_ns,0.833
+smd_slice_1g2,power_mw,35.5262
+smd_slice_1g2,setup_slack_ns,0.056857
+smd_slice_1g2,synth_cells,35888
+smd_slice_1g2,timed_endpoints,35320
+smd_slice_1g2,wire_length_um,316797
 smd_slice_window,bench_clean_latency_cycles,34
 smd_slice_window,bench_grings_per_s,6.6007
 smd_slice_window,bench_workload_window_end_ns,6728.51

@@ -1,10 +1,10 @@
 # Grus-SMD: smd_slice
 
 `smd_slice` is one shell-mapping dematcher slice of a 1.6T coherent DSP,
-hardened flat in ASAP7 at 1.1 GHz. Every 4 cycles of `clk_core` it takes a
-frame of 24 two-bit ring decisions from the decision slicer, looks up one
-table entry per non-zero ring in eight 256x64 SRAM banks, and returns the
-frame's 42-bit shell index, in frame order, to the FEC de-interleaver. The
+hardened flat in ASAP7 at 1.1 GHz and, as a second grade, at 1.2 GHz.
+Every 4 cycles of `clk_core` it takes a frame of 24 two-bit ring decisions
+from the decision slicer, looks up one table entry per non-zero ring in
+eight 256x64 SRAM banks, and returns the frame's 42-bit shell index, in frame order, to the FEC de-interleaver. The
 tables are loaded over APB4. The block holds 20 lanes, a bank arbiter and
 crossbar, a reorder buffer and the register file.
 
@@ -14,14 +14,16 @@ The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
 layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
 layer left of centre.
 
-The block is signed off as release 1.1.1, whose layout is release 1.1's
-byte for byte. The whole sign-off run `signoff_1_1_1`, made by `make
+The block is signed off as release 1.2, in two speed grades: `smd_slice`
+at 1.1 GHz, whose layout is release 1.1's byte for byte, and the new grade
+`smd_slice_1g2` at 1.2 GHz, laid out again from the same RTL on the same
+outline and pins. The whole sign-off run `signoff_1_2`, made by `make
 signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
-both sign-off configurations in both modes at SS, TT and FF, with the
-planted faults caught and the project's own checks passing, the top trial
-included. `make signoff` with `--release` from a clean clone of the release
-commit then passed the release bars (run `release_1_1_1`). No item is
-pending.
+all three sign-off configurations in both modes at SS, TT and FF, with the
+planted faults caught and the project's own checks of both grades passing,
+the top trials included. `make signoff` with `--release` from a clean
+clone of the release commit judges it with the release bars (run
+`release_1_2`). No item is pending.
 
 ## Sign-off configurations
 
@@ -41,11 +43,13 @@ parasitics of the window stage and of the grade.
 
 ## Targets and results
 
+### The 1.1 GHz grade, release 1.1.1
+
 Figures are those of the hand-off, from the `smd_slice_window` run of the
 whole sign-off run `signoff_1_1_1` recorded in `runs/signoff_1_1_1.rst`
 (commit given there), unless the row names another run. The `smd_slice`
 run of the frozen design repeats release 1.0's figures, given in the same
-record.
+record. The whole run `signoff_1_2` repeated every one of them.
 Figures through the SRAMs rest on the kit's typical-only `fakeram_256x64`
 view and are estimates.
 
@@ -80,6 +84,45 @@ view and are estimates.
 | Timing models | agree with the block | within 0.51 ps at SS and 0.23 ps at FF | `make check-views` in `signoff_1_1_1` |
 | Flat timing across a hierarchy | timed flat | not applicable: the block is flat, with no hardened partition inside | none |
 
+### The 1.2 GHz grade `smd_slice_1g2`
+
+Figures come from the `smd_slice_1g2` run of the whole sign-off run
+`signoff_1_2` (`runs/signoff_1_2.rst`), and the reports after it, unless
+the row names another run. Figures through the SRAMs are estimates, as
+above.
+
+| Target | Required | Result | Run |
+|---|---|---|---|
+| Clock `clk_core` | 833 ps (1.2 GHz), setup at SS 0.63 V 100 C | +56.9 ps setup slack (+6.0 ps on release 1.1's layout) | `signoff_1_2`, `grade_baseline` |
+| Hold | SS and FF, 8 ps uncertainty, 6 ps kept register to register at FF | +8.4 ps at FF, register to register | `signoff_1_2` |
+| Hold at ports, no driver | every input passes at FF | +7.8 ps (`scan_in[4]`) | `make grade-hold-report` after `signoff_1_2` |
+| Throughput | 7.2 G rings/s | 7.2029 rings/ns, also at 12 lanes | bench `workload` in `signoff_1_2`, `grade_bench_lanes` |
+| Latency without conflicts | at most 36 cycles | 34, no cycle added | bench `clean` in `signoff_1_2` |
+| RTL | frozen | unchanged; releases 1.0 and 1.1 rebuild byte for byte | `make check-releases` in `signoff_1_2` |
+| Placed cells | at most 82,000 | 42,888 (35,888 synthesized) | `signoff_1_2` |
+| Outline, keep-out, pins, supplies | as release 1.1 | LEF equal to release 1.1's byte for byte; 204 signal pins and 30 M7 supply shapes equal | `make grade-check-views`, `make grade-check-pins` |
+| Input delay, ring frame | 364 ps | met (+79.7 ps with drivers) | `signoff_1_2`, `grade_layout` |
+| Output delay, index | 455 ps | met | `signoff_1_2` |
+| APB | 5 ns each way | met | `signoff_1_2` |
+| Grant loop | one cycle, no register added | +108.1 ps at SS | `grade_layout` |
+| Clock-gate enables | met and reported | +167.7 ps setup at SS, +109.9 ps hold at FF | `grade_layout` |
+| Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings | `make grade-top-trial` in `signoff_1_2` |
+| Global-route overflow | 0 | 0 | `make grade-check-layout` |
+| Static IR drop | at most 3% per rail | 0.48% worst rail | `signoff_1_2` |
+| SLVT share | at most 25% of cells | 2.1% | `make grade-check-layout` |
+| Clock skew | reported | 19.0 ps at the port registers | `signoff_1_2` |
+| DRC, LVS | clean | 0 markers, pass | `signoff_1_2` |
+| Crossbar | wire length by layer, worst slack at sign-off | read data 29,767 um, +371.0 ps; address 19,714 um, +152.0 ps | `make grade-crossbar-report` after `signoff_1_2` |
+| Power | reported beside 1.1 | 35.53 mW at 1.2 GHz (32.76 mW at 1.1 GHz) | `signoff_1_2` |
+| Scan | 9 chains | all 9 shift clean | `make grade-scan-sim` |
+| Four-state run | no control output unknown after reset | pass, on the RTL that both grades share | `make xcheck` |
+| Timing models | agree with the block | within 0.52 ps at SS and 0.23 ps at FF | `make grade-check-views` in `signoff_1_2` |
+
+![Routed layout of the 1.2 GHz grade](doc/images/routed_1g2.png)
+
+The routed layout of the grade (`make grade-routed-image`, run
+`signoff_1_2`'s layout), with the keep-out empty from its floorplan on.
+
 ## Known limits
 
 - The SRAM view is typical only, so paths, power and drop through the SRAMs
@@ -112,6 +155,12 @@ view and are estimates.
   pin's reach by the minimum spacing with square corners only.
 - The three ECO stages that load both corners (`hold_eco`, `eco` and
   `window`) repeat the same opening lines.
+- The grade's SDC and grid script repeat the release's, which are frozen,
+  with the period and the strap cut changed. The grade synthesizes at high
+  effort, so its netlist (35,888 cells) is not release 1.1's (33,590).
+- The grade keeps 2.4 ps beyond the 6 ps held for flat timing register to
+  register at FF (+8.4 ps), and its inputs without drivers pass hold at FF
+  by +7.8 ps (`scan_in[4]`).
 - Neither sign-off nor the timing models time a change of `scan_en`, which
   sign-off holds constant in each mode.
 - The units are placed where the placer puts them, not in the rows first
@@ -119,6 +168,31 @@ view and are estimates.
   scripts, so its figures do not rebuild from committed files.
 
 ## Release
+
+### Release 1.2
+
+Release 1.2 adds the 1.2 GHz grade `smd_slice_1g2` for a 144 GBd bin of
+the DSP, signed off by a configuration of its own on locked limits at 833
+ps. It is a closure of the frozen RTL on release 1.1's outline: the same
+die, SRAM places, keep-out and pins, with the monitor window designed in
+from its floorplan, so its LEF is release 1.1's and a top swaps the views
+without rerouting. It builds in `build/grade` from its own make targets
+(`tools/`), settings and floorplan and grid scripts in `flow_1g2/`, and
+takes release 1.1's other stage scripts unchanged. `make signoff` builds
+and judges both grades and still rebuilds releases 1.0 and 1.1 byte for
+byte.
+
+The whole run `signoff_1_2` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `a66b59f`, `runs/signoff_1_2.rst`) gave SIGNOFF PASS for
+`smd_slice` (29 passed), `smd_slice_window` (30) and `smd_slice_1g2` (29),
+with the figures above. The release commit is the one that records that
+run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a clean
+clone of it applies the release bars (`runs/release_1_2.rst`).
+
+Release 1.1.1 is commit `37bc878`. To build it, check out that commit and
+run `make signoff`, or `make layout views` for its layout and views alone.
+In this tree, `make layout views` still builds it, since nothing of the
+1.1 GHz grade changed.
 
 ### Release 1.1.1
 
