@@ -33,7 +33,7 @@ own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 
 # Rebuilt layouts of the releases, by digest
 check-releases:
-	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --build $(B)
+	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB)
 
 signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views
 	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks

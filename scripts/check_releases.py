@@ -21,8 +21,16 @@ def digest(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--digests", required=True, type=Path)
-    parser.add_argument("--build", required=True, type=Path)
+    parser.add_argument("--folder", required=True, action="append", metavar="NAME=DIR",
+                        help="a build folder, named as the first part of the listed paths")
     args = parser.parse_args()
+    folders = {}
+    for pair in args.folder:
+        name, _, folder = pair.partition("=")
+        if not name or not folder:
+            print(f"check-releases: FAIL, --folder {pair} is not NAME=DIR")
+            return 1
+        folders[name] = Path(folder)
 
     # Read the released digests
     if not args.digests.is_file():
@@ -45,7 +53,12 @@ def main():
     # Compare each rebuilt file
     failed = 0
     for release, released, name in entries:
-        path = args.build / name
+        folder, _, rest = name.partition("/")
+        if folder not in folders or not rest:
+            print(f"FAIL  release {release}  {name} names no build folder given ({', '.join(sorted(folders))})")
+            failed += 1
+            continue
+        path = folders[folder] / rest
         if not path.is_file():
             print(f"FAIL  release {release}  {path} is missing")
             failed += 1
