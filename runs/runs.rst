@@ -40,6 +40,7 @@ Run                    Netlist                         Stage reached       WNS (
 `grade_checks`_        grade, 35,888 cells             own checks          +56.9     0         +8.4       0         0      --
 `grade_bench_lanes`_   RTL 3 at 833 ps, 12 and 20      testbench           --        --        --         --        --     --
 `signoff_1_2`_         grade, 35,888 cells             sign-off, whole     +56.9     0         +8.4       0         0      --
+`release_1_2`_         grade, 35,888 cells             sign-off, release   +56.9     0         +8.4       0         0      --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -116,13 +117,15 @@ gives the cell area alone (6,604.6 um2 against release 1.1's 6,620.4 um2).
 ``grade_bench_lanes`` is the testbench at 833 ps on the RTL at 12 and 20
 lanes. ``signoff_1_2`` is the whole run of the three configurations from a
 clean clone, whose grade row is given here (the other two repeated
-``signoff_1_1_1``).
+``signoff_1_1_1``), and ``release_1_2`` its release commit judged with the
+release bars.
 
 .. _grade_baseline: grade_baseline.rst
 .. _grade_layout: grade_layout.rst
 .. _grade_checks: grade_checks.rst
 .. _grade_bench_lanes: grade_bench_lanes.rst
 .. _signoff_1_2: signoff_1_2.rst
+.. _release_1_2: release_1_2.rst
 .. _signoff_1_1: signoff_1_1.rst
 .. _release_1_1: release_1_1.rst
 .. _metal_only: metal_only.rst

@@ -4,9 +4,10 @@
 hardened flat in ASAP7 at 1.1 GHz and, as a second grade, at 1.2 GHz.
 Every 4 cycles of `clk_core` it takes a frame of 24 two-bit ring decisions
 from the decision slicer, looks up one table entry per non-zero ring in
-eight 256x64 SRAM banks, and returns the frame's 42-bit shell index, in frame order, to the FEC de-interleaver. The
-tables are loaded over APB4. The block holds 20 lanes, a bank arbiter and
-crossbar, a reorder buffer and the register file.
+eight 256x64 SRAM banks, and returns the frame's 42-bit shell index, in
+frame order, to the FEC de-interleaver. The tables are loaded over APB4.
+The block holds 20 lanes, a bank arbiter and crossbar, a reorder buffer
+and the register file.
 
 ![Routed layout of smd_slice](doc/images/routed.png)
 
@@ -22,8 +23,8 @@ signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
 all three sign-off configurations in both modes at SS, TT and FF, with the
 planted faults caught and the project's own checks of both grades passing,
 the top trials included. `make signoff` with `--release` from a clean
-clone of the release commit judges it with the release bars (run
-`release_1_2`). No item is pending.
+clone of the release commit then passed the release bars for all three
+(run `release_1_2`). No item is pending.
 
 ## Sign-off configurations
 
@@ -36,8 +37,9 @@ clone of the release commit judges it with the release bars (run
 All three include `signoff/smd_slice.common.toml`, which holds the port
 budgets, scan, crossings and outline goals, and give their own modes and
 SDC. `make signoff` builds both layouts once, checks that the rebuilt
-ECO-stage and final DEF and GDS equal releases 1.0's and 1.1's (`make
-check-releases`, digests in `signoff/released_layouts.txt`), runs the own
+ECO-stage and final DEF and GDS equal releases 1.0's and 1.1's and the
+grade's final ones release 1.2's (`make check-releases`, digests in
+`signoff/released_layouts.txt`), runs the own
 checks of both and the three configurations, then the reports on the
 parasitics of the window stage and of the grade.
 
@@ -155,8 +157,11 @@ The routed layout of the grade (`make grade-routed-image`, run
   pin's reach by the minimum spacing with square corners only.
 - The three ECO stages that load both corners (`hold_eco`, `eco` and
   `window`) repeat the same opening lines.
-- The grade's SDC and grid script repeat the release's, which are frozen,
-  with the period and the strap cut changed. The grade synthesizes at high
+- The grade's SDC, floorplan and grid scripts repeat the release's, which
+  are frozen, with the period, the fixed core, the pin plan and the strap
+  cut changed, and its strap cut repeats the window stage's. Its path
+  report by kind (`scripts/grade_paths.tcl`) repeats the hold report's
+  opening. The grade synthesizes at high
   effort, so its netlist (35,888 cells) is not release 1.1's (33,590).
 - The grade keeps 2.4 ps beyond the 6 ps held for flat timing register to
   register at FF (+8.4 ps), and its inputs without drivers pass hold at FF
@@ -185,9 +190,10 @@ byte.
 The whole run `signoff_1_2` (`make signoff SIGNOFF_ARGS=--record` from a
 clean clone of `a66b59f`, `runs/signoff_1_2.rst`) gave SIGNOFF PASS for
 `smd_slice` (29 passed), `smd_slice_window` (30) and `smd_slice_1g2` (29),
-with the figures above. The release commit is the one that records that
-run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a clean
-clone of it applies the release bars (`runs/release_1_2.rst`).
+with the figures above. Release 1.2 is commit `bf9ecbe`, which records
+that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
+clean clone of it passed the release bars for all three configurations,
+with the same figures (run `release_1_2`, `runs/release_1_2.rst`).
 
 Release 1.1.1 is commit `37bc878`. To build it, check out that commit and
 run `make signoff`, or `make layout views` for its layout and views alone.
@@ -273,7 +279,7 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
 | `make signoff` | Both layouts and their views, the release digests, the own checks, the whole sign-off run of the three configurations, then the crossbar and hold reports on the parasitics of the window stage and of the grade (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
-| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1 |
+| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, and the grade's against release 1.2's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
 | `make grade-layout` / `make grade-views` | The 1.2 GHz grade to GDS in `build/grade/final/`, and its views in `build/grade/views/` |
