@@ -37,3 +37,14 @@ after the command gave the same lines for both grades (grade address
 command took 55 minutes 21 seconds.
 
 .. _signoff_1_2.rst: signoff_1_2.rst
+
+After the release
+-----------------
+
+``signoff/released_layouts.txt`` was then given the grade's final DEF and
+GDS as release 1.2's, and ``check-releases`` takes the flow's and the
+grade's build folders by name. On this run's build folder it passed
+(``check-releases: PASS, 6 files equal the releases'``), and ``signoff run
+signoff/smd_slice.toml --only faults`` caught the planted fault
+``released_layout_changed`` with the grade's files in the copy (8 of 8
+faults passed). No whole run has been made since that change.
