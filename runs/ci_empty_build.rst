@@ -66,3 +66,20 @@ CI stops at placement, so it does not run the window stage, the metal-only
 check or the top trial. Those run in ``make signoff`` (`release_1_1`_).
 
 .. _release_1_1: release_1_1.rst
+
+The same command on a clean clone of ``e58f93f``, after release 1.2, with
+an empty ``HOME`` and a new build folder, passed in 4 minutes 47 seconds,
+the lock check now comparing the window stage's and the grade's locked
+limits too::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  bench        14 of 14 items passed, 49 s
+    PASS  coverage     3 of 3 items passed, 50 s
+    PASS  mutants      2 of 2 items passed, 135 s
+    ci: every step passed
+
+CI builds only release 1.1's flow through placement. The grade's layout
+and every sign-off configuration run in ``make signoff`` (`release_1_2`_).
+
+.. _release_1_2: release_1_2.rst
