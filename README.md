@@ -161,8 +161,8 @@ The routed layout of the grade (`make grade-routed-image`, run
   are frozen, with the period, the fixed core, the pin plan and the strap
   cut changed, and its strap cut repeats the window stage's. Its path
   report by kind (`scripts/grade_paths.tcl`) repeats the hold report's
-  opening. The grade synthesizes at high
-  effort, so its netlist (35,888 cells) is not release 1.1's (33,590).
+  opening. The grade synthesizes at high effort, so its netlist (35,888
+  cells) is not release 1.1's (33,590).
 - The grade keeps 2.4 ps beyond the 6 ps held for flat timing register to
   register at FF (+8.4 ps), and its inputs without drivers pass hold at FF
   by +7.8 ps (`scan_in[4]`).
@@ -193,7 +193,10 @@ clean clone of `a66b59f`, `runs/signoff_1_2.rst`) gave SIGNOFF PASS for
 with the figures above. Release 1.2 is commit `bf9ecbe`, which records
 that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
 clean clone of it passed the release bars for all three configurations,
-with the same figures (run `release_1_2`, `runs/release_1_2.rst`).
+with the same figures (run `release_1_2`, `runs/release_1_2.rst`). After
+the release, `make check-releases` was given the grade's final DEF and GDS
+as release 1.2's digests. It passed on the release run's build, and its
+fault was caught, but no whole run has been made since.
 
 Release 1.1.1 is commit `37bc878`. To build it, check out that commit and
 run `make signoff`, or `make layout views` for its layout and views alone.
