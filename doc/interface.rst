@@ -267,3 +267,25 @@ A table access and the datapath          Cannot meet: table access needs the cor
 A ``BOUND`` write and an accepted frame  Cannot meet: the frame uses the core's copy
 Two table accesses                       Served in APB order, one at a time
 =======================================  ================================================
+
+SRAM clock gating
+-----------------
+
+In release 1.3, the power ECO of the 1.1 GHz grade, the clock of each
+table SRAM is gated by the SRAM's own chip enable (``address_valid |
+table_enable``), with ``scan_en`` as the gate's test enable. An SRAM is
+clocked only on the edges where it reads or writes, and on every edge in
+scan shift. The 1.2 GHz grade is unchanged. No port, register, throughput
+or latency changes, so everything above holds as written.
+
+These gates carry no core reset in their enable, because nothing behind
+them is reset and a bank uses its SRAM's read data only in the cycle after
+a read. The RTL asserts the latter (``read_data_after_read``), and asserts
+that the enable is known once the reset is through (``sram_enable_known``).
+
+A deselected SRAM holds its output. In simulation you see this with the
+project's SRAM model (``tb/models/fakeram_256x64.sv``), which holds
+``rd_out`` while ``ce_in`` is low. The kit's behavioural model makes
+``rd_out`` unknown on every edge with ``ce_in`` low and, once the clock is
+gated, holds it. The reasons are given in Specification of smd_slice,
+section Clock gating and scan.

@@ -248,7 +248,8 @@ Both resets are active low and asynchronous at the pins. Each passes a
 two-flop reset synchronizer in its own clock domain and then acts
 synchronously, because no ASAP7 scan flop has an asynchronous reset. Every
 flop is then a scan flop. A synchronous reset needs a clock edge, so the
-synchronized core reset is ORed into the enable of every clock gate.
+synchronized core reset is ORed into the enable of every clock gate that
+has reset flops behind it.
 
 Each reset must stay low for at least 8 ``pclk`` periods and 8
 ``clk_core`` periods, with both clocks running. The length is set by the
@@ -324,6 +325,27 @@ Each lane has its own clock gate, enabled from dispatch until its result is
 in the reorder buffer. The table-load path has one, enabled while a table
 access is pending. Each gate is an ICG whose test enable is ``scan_en``, and
 the synchronized core reset is ORed into every enable.
+
+Release 1.3, the power ECO of the 1.1 GHz grade, also gates the clock of
+each SRAM with the SRAM's own chip enable (``address_valid | table_enable``),
+through a gate in ``smd_bank`` whose test enable is ``scan_en``. An SRAM is
+then clocked only on the edges where it reads or writes, and on every edge
+in scan shift. The 1.2 GHz grade is unchanged.
+
+Unlike the other gates, these eight carry no core reset in their enable.
+Nothing behind them is reset, and the bank takes its SRAM's output for a
+lane only in the cycle after a read, so an edge that a closed gate holds
+back changes nothing that is used. Two assertions in the RTL check this in
+simulation. ``read_data_after_read`` requires that the bank read register
+holds a word for a lane only when the SRAM read on the edge before.
+``sram_enable_known`` requires the enable, and so the gated clock, to be
+known once the reset is through.
+
+A deselected SRAM sees no edge, so its output holds the last word read. The
+project's SRAM model (``tb/models/fakeram_256x64.sv``) holds ``rd_out``
+whenever ``ce_in`` is low. The kit's behavioural model makes ``rd_out``
+unknown on every edge with ``ce_in`` low, and holds it once the clock is
+gated. The gating changes no port, throughput or latency.
 
 Full scan uses eight chains in ``clk_core`` (``scan_in[7:0]`` to
 ``scan_out[7:0]``) and one in ``pclk`` (``scan_in[8]`` to ``scan_out[8]``).
