@@ -7,7 +7,8 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
-include scripts/views.mk
+include scripts/views.mk scripts/sram_paths.mk
+include eco/rtl.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4
@@ -18,7 +19,7 @@ signoff-function:
 
 # Continuous integration: model, function checks, flow through placement
 .PHONY: ci signoff-function
-ci: model-test signoff-function ci-flow
+ci: model-test signoff-function ci-flow power-xcheck power-function
 	@echo "ci: every step passed"
 
 # Whole sign-off: both layouts, the project's own checks, the command on the
@@ -26,7 +27,7 @@ ci: model-test signoff-function ci-flow
 # that read the parasitics of the window stage and of the grade
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2
+SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2 smd_slice_power
 .PHONY: signoff own-checks signoff-reports check-releases
 own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 	@echo "own-checks: every check passed"
@@ -35,12 +36,12 @@ own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 check-releases:
 	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB)
 
-signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views
-	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks
+signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-synth power-layout power-views
+	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks power-own-checks
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; exit $$status
-	$(MAKE) --no-print-directory signoff-reports grade-signoff-reports
+	$(MAKE) --no-print-directory signoff-reports grade-signoff-reports power-signoff-reports power-sram-paths
 
 signoff-reports: crossbar-report hold-report
 	@echo "signoff-reports: every report written"
@@ -64,3 +65,14 @@ include top/top.mk
 
 # The 1.2 GHz grade, in a build folder of its own
 include tools/grade.mk tools/grade_checks.mk
+
+# The SRAM clock-gating ECO, in a build folder of its own
+include tools/power.mk tools/power_checks.mk
+
+# SRAM paths before and after the gates, each on its own run's parasitics
+.PHONY: power-sram-paths
+power-sram-paths:
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_DEF=$(FINAL).def SRAM_PATHS_RUN=build/signoff/smd_slice_window \
+		SRAM_PATHS_OUT=$(PB)/sram_paths/before
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_DEF=$(POWER_FINAL).def SRAM_PATHS_RUN=build/signoff/smd_slice_power \
+		SRAM_PATHS_OUT=$(PB)/sram_paths/after

@@ -210,3 +210,84 @@ numbers.
        rerouted at 84.
      - The whole run of ``smd_slice_window`` in ``signoff_1_1_1``, with the
        frozen check's items quoted in its record; ``frozen_window``
+
+Plan for release 1.3
+--------------------
+
+The plan to gate each SRAM's clock as a power ECO on release 1.1's
+hand-off layout was worked through against the kit's Liberty, LEF and
+models. Its power sums agreed with the plan's (2.96 mW of clock power per
+SRAM at 1.1 GHz, about 6.6 mW saved on the dense workload). The rows keep
+that review's numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - A gate driving the SRAM's 25 fF ``clk`` pin itself gives 202 ps of
+       rise slew at TT in ICGx1 (54 ps in ICGx4) against the 60 ps clock
+       pin limit, and 314 ps at SS against the macro's 227 ps.
+     - High
+     - The gate goes on the input of the signed-off leaf buffer
+       ``sram_clock_buffer_N``, which keeps driving the pin, so the pins'
+       slew does not change.
+     - ``clocks`` and ``electrical`` in the whole run of ``smd_slice_power``
+       in ``signoff_1_3``, and the slews at SS and TT before and after in
+       ``power_eco``
+   * - 11
+     - The macro's hold is 50 ps at every corner and SRAM inputs driven from
+       nearby registers sit near the 6 ps margin, so added clock delay needs
+       hold buffers in crowded strips, and "the hold buffers that the run
+       needs" cannot be written as a goal.
+     - High
+     - Gating at the leaf's input adds only the gate's delay. The stage
+       places each new cell on a run of fill beside it and removes fill only
+       there, and pads each SRAM input under 10 ps at FF with one buffer. The
+       goals were fixed beforehand: cells moved and removed 0, added at most
+       32 (8 gates and three hold buffers a bank), resized 0, nets rerouted at
+       most 96. The frozen check counts no filler, so the removed fill is
+       listed in the stage's fill report and the run record instead of
+       under ``except``, where an entry that matches no change fails.
+     - The frozen check of ``smd_slice_power`` in ``signoff_1_3``, and the
+       hold at every SRAM pin before and after in ``power_eco``
+   * - 12
+     - The kit's behavioural SRAM model makes ``rd_out`` unknown on every
+       edge with ``ce_in`` low, where the project's model holds it, and the
+       plan said every gate ORs the core reset into its enable, which the
+       SRAM gates do not.
+     - Medium
+     - The specification and the interface state both models' behaviour and
+       the exception for the SRAM gates. The patched RTL asserts that read
+       data is taken only in the cycle after a read
+       (``read_data_after_read``) and that the gate's enable is known after
+       reset (``sram_enable_known``).
+     - The locked testbench on the patched copy (``bench`` of
+       ``smd_slice_power``, and ``power-bench`` in CI), the four-state run
+       ``power-xcheck``, and the planted faults ``power_read_early`` and
+       ``power_enable_unknown``
+   * - 13
+     - The plan said the read data's +404 ps absorbs the delay, but that is
+       the crossbar read path from the bank read register, which the gate
+       does not touch.
+     - Low
+     - The paths that move are SRAM ``clk`` to the bank read register and
+       the gate's enable check. The stage takes the enable from the chip
+       enable's net ahead of any buffer on it.
+     - Both paths before and after in ``power_eco``, with the baseline in
+       ``power_baseline``
+   * - 14
+     - Nothing kept M1 to M7 over the keep-out clear while the ECO router
+       rerouted neighbours around gates on all four sides of the die.
+     - Medium
+     - The stage checks that M1 to M7 are blocked over the keep-out before
+       routing (all seven blockages of release 1.1 were found), takes each
+       gate's test enable from the nearest ``scan_en`` branch, and fails if
+       any signal wire lies over the keep-out.
+     - ``power-check-layout`` and the top trial on the ECO's views
+       (``power-top-trial``) in ``make signoff``, run ``signoff_1_3``
