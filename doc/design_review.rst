@@ -250,7 +250,7 @@ that review's numbers.
        places each new cell on a run of fill beside it and removes fill only
        there, and pads each SRAM input under 10 ps at FF with one buffer. The
        goals were fixed beforehand: cells moved and removed 0, added at most
-       32 (8 gates and three hold buffers a bank), resized 0, nets rerouted at
+       32 (8 gates and 24 hold buffers), resized 0, nets rerouted at
        most 96. The frozen check counts no filler, so the removed fill is
        listed in the stage's fill report and the run record instead of
        under ``except``, where an entry that matches no change fails.

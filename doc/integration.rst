@@ -437,6 +437,54 @@ for ``build/grade/views``. Keep the 4 to 6 ps of margin for flat timing
 inside the block's hold figures above, which leaves the grade 2.4 ps
 beyond it register to register.
 
+Release 1.3, the gated SRAM clocks
+----------------------------------
+
+Release 1.3 is the 1.1 GHz grade with each SRAM's clock gated by the
+SRAM's chip enable, as an ECO on release 1.1's layout. An ICGx1 on fill
+beside each SRAM's leaf clock buffer (``sram_clock_buffer_N``) stops the
+SRAM's clock on every edge on which the SRAM neither reads nor writes, and
+16 hold buffers pad the SRAM inputs that the gate's delay brought under 10
+ps at FF. No other cell moved. ``make power-views`` writes its views to
+``build/power/views/`` under the same file names as release 1.1's: GDS,
+LEF, netlist, SS and FF SPEF, SDC, and SS and FF Liberty.
+
+The LEF is byte for byte release 1.1's, so the outline, the 204 signal
+pins and their places, the keep-out at (51.840, 73.440) to (66.840,
+88.440) with its openings, and the 15 M7 shapes of each of ``VDD`` and
+``VSS`` are identical, and a top placed and routed for 1.1 takes release
+1.3 without moving a wire. ``make power-check-views`` compares the two
+LEFs, and the top trial on release 1.3's views passed as on 1.1's (run
+``signoff_1_3``).
+
+What differs is power, the SRAM paths and 24 more cells, so the top must
+be timed and its power summed again with release 1.3's models, netlist
+and SPEF.
+
+=========================================  ===============  ===============
+Figure                                     Release 1.1      Release 1.3
+=========================================  ===============  ===============
+Power on the workload                      32.76 mW         14.43 mW
+Of which the eight SRAMs                   24.75 mW         6.51 mW
+Setup at SS                                +82.0 ps         +82.0 ps
+Hold at FF, register to register           +8.7 ps          +8.9 ps
+Worst hold at an SRAM input at FF          +13.4 ps         +9.1 ps
+Placed cells                               40,711           40,735
+=========================================  ===============  ===============
+
+Release 1.1's figures come from ``signoff_1_1_1`` and ``power_baseline``,
+release 1.3's from the whole run ``signoff_1_3`` and the SRAM path report
+after it. The saving is what the kit's SRAM view charges: it draws 1.345
+pJ on every edge of ``clk`` whether ``ce_in`` is high or not. Sign-off's
+workload spends two thirds of its 7,539 cycles in reset and table loading,
+with the SRAMs idle, so it saves 18.3 mW there. While dense traffic runs,
+a bank reads on at most 23 of 32 edges and the saving is about 6.6 mW. A
+real macro that draws less when deselected gains less.
+
+For a top at 1.1 GHz, take ``build/power/views`` in place of
+``build/flow/views``. The 1.2 GHz grade is not changed by release 1.3, and
+its views stay in ``build/grade/views``.
+
 Known limits
 ------------
 

@@ -47,7 +47,7 @@ max = 0
 figure = "cells_removed"
 max = 0
 
-# the eight gates and at most 24 hold buffers, three a bank: the gate adds
+# the eight gates and at most 24 hold buffers, three a bank on average: the gate adds
 # about 14 ps to the SRAM's clock at FF, one BUFx2 on a pin gives back about
 # as much, and the stage pads the pins under 10 ps
 [[goal]]
