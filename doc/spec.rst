@@ -645,6 +645,15 @@ Every run was also repeated once on a scratch copy of the RTL with this
 mutant, with every output port logged at every change on both clocks, and
 the traces were the same as the design's. That comparison is not kept in
 the repository and does not run in any check.
+
+On the patched copy of release 1.3 the mutants check catches 29 of 30 in
+its whole draw and 19 of 20 in its control draw. The second survivor ties
+``table_write`` to 1 in bank 7's write enable (``table_enable &
+table_write``, which the patch writes as a line of its own), so a table read
+of bank 7 also writes the table data register into the word it reads. The
+read itself returns the old word, and no run of the testbench reads that
+word again before a table load rewrites it. The testbench is locked, so
+the mutant stays a listed survivor.
 ``make bench-lanes`` repeats every run at 12 and 20 lanes, to back the
 throughput rule over the accepted range.
 
@@ -709,3 +718,19 @@ compares the grade's LEF with release 1.1's, pin by pin, strap by strap
 and layer by layer. Its faults are those of the frozen design and the
 window stage that apply to a layout, planted in the grade's files, and a
 pin moved by one track in the grade's LEF.
+
+Release 1.3 has a fourth configuration, ``smd_slice_power``, with the
+limits of ``smd_slice`` locked under its name and a power goal of 27.0 mW.
+It judges the SRAM clock-gating ECO in ``build/power`` against the patched
+copy of the RTL and its synthesis, so equivalence, the testbench, coverage
+and mutants run on the patch. Its frozen table starts from the window
+stage's DEF and keeps ports, outline, pins, pin order and placement, with
+no wire or via on V0, V7 to V9, M8 or M9, and its goals allow no cell moved,
+removed or resized, at most 32 added and at most 96 nets rerouted. The
+same own checks run under ``power-`` names (``make power-own-checks`` and
+``make power-signoff-reports``), with ``power-check-views`` requiring the
+LEF to equal release 1.1's, and ``make power-sram-paths`` reports the SRAM
+paths before and after the gates. Its faults are the layout faults of the
+grade planted in the ECO's files, a cell in the keep-out, and two patches
+that make the RTL's assertions ``read_data_after_read`` and
+``sram_enable_known`` fire.

@@ -83,3 +83,22 @@ CI builds only release 1.1's flow through placement. The grade's layout
 and every sign-off configuration run in ``make signoff`` (`release_1_2`_).
 
 .. _release_1_2: release_1_2.rst
+
+From release 1.3 on, CI also makes the patched copy of the RTL, runs the
+four-state run on it and sign-off's function checks of ``smd_slice_power``
+(lock, design, bench, coverage, mutants), so the patch is tested at every
+landing. The command on a clean clone of ``72ac98f``, with an empty
+``HOME``, only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE`` in
+the environment, and a new build folder, passed in 8 minutes 34 seconds::
+
+    power-rtl: build/power/rtl/files.f lists 15 files
+    XCHECK PASS
+    PASS  bench        14 of 14 items passed, 51 s
+    PASS  mutants      2 of 2 items passed, 164 s
+    SIGNOFF PARTIAL smd_slice_power (not signed off): 5 passed; not run: gatesim, ...
+    ci: every step passed
+
+The ECO's layout and its sign-off run only in ``make signoff``
+(`signoff_1_3`_).
+
+.. _signoff_1_3: signoff_1_3.rst

@@ -33,6 +33,23 @@ smd_slice_1g2,setup_slack_ns,0.056857
 smd_slice_1g2,synth_cells,35888
 smd_slice_1g2,timed_endpoints,35320
 smd_slice_1g2,wire_length_um,316797
+smd_slice_power,bench_clean_latency_cycles,34
+smd_slice_power,bench_grings_per_s,6.6007
+smd_slice_power,bench_workload_window_end_ns,6728.51
+smd_slice_power,bench_workload_window_start_ns,4808.7
+smd_slice_power,cell_area_um2,6623.71
+smd_slice_power,core_area_um2,23730.5
+smd_slice_power,die_area_um2,25080.5
+smd_slice_power,excepted_endpoints,488
+smd_slice_power,exceptions,7
+smd_slice_power,hold_slack_ns,0.008941
+smd_slice_power,max_delays_ns,0.909
+smd_slice_power,period_ns,0.909
+smd_slice_power,power_mw,14.4319
+smd_slice_power,setup_slack_ns,0.081971
+smd_slice_power,synth_cells,33039
+smd_slice_power,timed_endpoints,35336
+smd_slice_power,wire_length_um,312692
 smd_slice_window,bench_clean_latency_cycles,34
 smd_slice_window,bench_grings_per_s,6.6007
 smd_slice_window,bench_workload_window_end_ns,6728.51

@@ -15,16 +15,23 @@ The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
 layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
 layer left of centre.
 
-The block is signed off as release 1.2, in two speed grades: `smd_slice`
-at 1.1 GHz, whose layout is release 1.1's byte for byte, and the new grade
-`smd_slice_1g2` at 1.2 GHz, laid out again from the same RTL on the same
-outline and pins. The whole sign-off run `signoff_1_2`, made by `make
-signoff` from a clean clone in an empty build folder, gave SIGNOFF PASS for
-all three sign-off configurations in both modes at SS, TT and FF, with the
-planted faults caught and the project's own checks of both grades passing,
-the top trials included. `make signoff` with `--release` from a clean
-clone of the release commit then passed the release bars for all three
-(run `release_1_2`). No item is pending.
+The block is signed off as release 1.3, which gates each SRAM's clock with
+its chip enable as an ECO on release 1.1's layout and takes the 1.1 GHz
+grade's power on sign-off's workload from 32.76 mW to 14.43 mW. Releases
+1.1 (the layout of the 1.1 GHz grade before the ECO) and 1.2 (the 1.2 GHz
+grade `smd_slice_1g2`) are rebuilt byte for byte and judged beside it.
+The whole sign-off run `signoff_1_3`, made by `make signoff` from a clean
+clone in an empty build folder, gave SIGNOFF PASS for all four sign-off
+configurations in both modes at SS, TT and FF, with the planted faults
+caught and the project's own checks passing, the top trials included.
+`make signoff` with `--release` from a clean clone of the release commit
+judges all four with the release bars (run `release_1_3`). No item is
+pending.
+
+The saving is what the kit's SRAM view charges: it draws 1.345 pJ on every
+edge of an SRAM's clock whether the SRAM is selected or not, so an edge
+that the gate stops saves all of it. A macro whose view charges less for a
+deselected edge gains less.
 
 ## Sign-off configurations
 
@@ -33,17 +40,52 @@ clone of the release commit then passed the release bars for all three
 | `smd_slice` (`signoff/smd_slice.toml`) | The frozen design: synthesis to the ECO stage, whose DEF and GDS are release 1.0's layout | The specification's limits, the outline | Floorplan, scan shift, four-state run, rebuilt release digests |
 | `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout, which is the hand-off, as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
 | `smd_slice_1g2` (`signoff/smd_slice_1g2.toml`) | The 1.2 GHz grade: the same RTL laid out again for `clk_core` at 833 ps, in `build/grade` | Its own limits at 833 ps (the same budgets, uncertainty and outline, 7.2 G rings/s), pins and supplies equal to release 1.1's | `grade-check-floorplan`, `grade-check-layout`, `grade-check-pins`, `grade-scan-sim`, `grade-check-views` (with release 1.1's LEF as reference), `grade-top-trial`, the grade's crossbar and hold reports |
+| `smd_slice_power` (`signoff/smd_slice_power.toml`) | Release 1.3: the SRAM clock gates as an ECO on the window stage's layout, in `build/power`, against the patched copy of the RTL (`eco/sram_clock_gate.patch`) and its synthesis | The same limits, locked under its name, power on the workload at most 27.0 mW, and a frozen table: ports, outline, pins, pin order and placement kept, no wire or via on V0, V7 to V9, M8 or M9; no cell moved, removed or resized, at most 32 added, at most 96 nets rerouted | `power-check-layout`, `power-scan-sim`, `power-xcheck`, `power-check-views` (the LEF equal to release 1.1's), `power-top-trial`, the crossbar and hold reports, the SRAM path report |
 
-All three include `signoff/smd_slice.common.toml`, which holds the port
+All four include `signoff/smd_slice.common.toml`, which holds the port
 budgets, scan, crossings and outline goals, and give their own modes and
-SDC. `make signoff` builds both layouts once, checks that the rebuilt
+SDC. `make signoff` builds the three layouts once, checks that the rebuilt
 ECO-stage and final DEF and GDS equal releases 1.0's and 1.1's and the
 grade's final ones release 1.2's (`make check-releases`, digests in
-`signoff/released_layouts.txt`), runs the own
-checks of both and the three configurations, then the reports on the
-parasitics of the window stage and of the grade.
+`signoff/released_layouts.txt`), runs the own checks of each and the four
+configurations, then the reports on the parasitics of the window stage,
+the grade and the power ECO, and the SRAM paths before and after the
+gates.
 
 ## Targets and results
+
+### The 1.1 GHz grade with gated SRAM clocks, release 1.3
+
+Figures come from the `smd_slice_power` run of the whole sign-off run
+`signoff_1_3` (`runs/signoff_1_3.rst`) and the reports after it, unless
+the row names another run. Every figure not listed here is release
+1.1.1's below. Figures through the SRAMs are estimates, as below.
+
+| Target | Required | Result | Run |
+|---|---|---|---|
+| Power on the workload | at most 27.0 mW at 1.1 GHz | 14.43 mW (32.76 mW before; the SRAMs 6.51 mW against 24.75 mW) | `signoff_1_3`, `power_baseline` |
+| Clock `clk_core` | 909 ps, setup at SS | +82.0 ps | `signoff_1_3` |
+| Hold | SS and FF, 6 ps kept register to register at FF | +8.9 ps at FF, register to register | `signoff_1_3` |
+| Hold at the SRAM inputs | met at FF | +9.1 ps worst (bank 5 `wd_in[20]`), +13.4 ps before | `make power-sram-paths` after `signoff_1_3` |
+| Hold at ports, no driver | every input passes at FF | +9.8 ps (`pwdata[13]`) | `make power-hold-report` after `signoff_1_3` |
+| SRAM `clk` to the bank read register | met at SS | +546.3 ps worst (+562.5 ps before) | `make power-sram-paths` |
+| Gate enables | met and reported | `ENA` setup +316.8 ps at SS, hold +118.2 ps at FF | `make power-sram-paths` |
+| Slew at the SRAM `clk` pins | within sign-off's limits | 43.4 ps at SS, 29.2 ps at TT, as before | `make power-sram-paths`, `clocks` and `electrical` in `signoff_1_3` |
+| ECO on release 1.1 | its own configuration with a frozen table | frozen check passed: 24 cells added (8 gates, 16 hold buffers), none moved, removed or resized, 62 nets rerouted | `signoff_1_3`, `power_eco` |
+| Keep-out | empty on every layer | no cell or wire on M1 to M5, no signal wire on M6 or M7 (the stage's own check), LEF equal to release 1.1's | `make power-check-layout`, `make power-check-views` |
+| Throughput, latency | 6.6 G rings/s, 36 cycles | 6.6007 rings/ns, 34 cycles, on the patched RTL | bench in `signoff_1_3` |
+| Global-route overflow | 0 | 0 in the stage's incremental routes | `make power-check-layout` |
+| Static IR drop | at most 3% per rail | 0.29% worst rail (0.42% before) | `signoff_1_3` |
+| SLVT share | at most 25% of cells | 2.4% of 40,735 | `make power-check-layout` |
+| DRC, LVS | clean | 0 markers, pass | `signoff_1_3` |
+| Crossbar | wire length, worst slack | read data 44,894 um, +404.5 ps; address 20,072 um, +200.9 ps | `make power-crossbar-report` after `signoff_1_3` |
+| Scan, four-state run | chains unchanged, gated clocks known after reset | 9 chains shift clean; pass, with `sram_enable_known` on | `make power-scan-sim`, `make power-xcheck` |
+| Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings, 8 of 8 monitor nets from M8 | `make power-top-trial` in `signoff_1_3` |
+
+![Routed layout of release 1.3](doc/images/routed_power.png)
+
+The routed layout of release 1.3 (`make power-routed-image`), which differs
+from release 1.1's by 24 cells on fill beside the SRAMs and their nets.
 
 ### The 1.1 GHz grade, release 1.1.1
 
@@ -156,7 +198,11 @@ The routed layout of the grade (`make grade-routed-image`, run
   (`top_trial`), not on a standing check, and `make check-views` judges a
   pin's reach by the minimum spacing with square corners only.
 - The three ECO stages that load both corners (`hold_eco`, `eco` and
-  `window`) repeat the same opening lines.
+  `window`) repeat the same opening lines. Release 1.3's `sram_gate` stage
+  repeats them too, with the window stage's reporting lines and the route
+  step of the ECO round, because those scripts are frozen with the
+  releases that they build; its settings and make includes repeat the
+  grade's pattern.
 - The grade's SDC, floorplan and grid scripts repeat the release's, which
   are frozen, with the period, the fixed core, the pin plan and the strap
   cut changed, and its strap cut repeats the window stage's. Its path
@@ -171,8 +217,64 @@ The routed layout of the grade (`make grade-routed-image`, run
 - The units are placed where the placer puts them, not in the rows first
   drawn. The trial of regions that weighed this was made with scratch
   scripts, so its figures do not rebuild from committed files.
+- Release 1.3's saving rests on the kit's SRAM view, which charges 1.345 pJ
+  on every clock edge of a deselected SRAM. Sign-off's workload is idle
+  for two thirds of its cycles, in reset and table loading, so its power
+  falls by 18.3 mW; while dense traffic runs, the saving is about 6.6 mW
+  (`power_baseline`).
+- In release 1.3 a second mutant survives, drawn in the lines that the
+  patch gives their own text (`smd_bank.sv:51` of the patched copy):
+  `table_write` stuck at 1 in bank 7's write enable, which makes a table
+  read also write the word it reads. The frozen RTL has the same logic
+  inline. The testbench never reads such a word again, and it is locked,
+  so no better test could be added; the mutants check still passes.
+- The frozen check counts no filler, so the 120 fillers that the ECO
+  removed under its 24 cells are listed in the stage's fill report and in
+  `power_eco`, not under the configuration's `except`, where an entry that
+  matches no change fails.
+- The ECO pads the SRAM inputs on the flow's extraction, which read them up
+  to 2 ps better than sign-off's, so its margin of 10 ps became +9.1 ps at
+  sign-off. The gates' test enables are not timed, like every `scan_en`
+  load.
+- `make power-check-layout` checks the keep-out for wires on M1 to M5;
+  M6 and M7 over it are checked by the ECO stage itself and by the LEF
+  comparison of `make power-check-views`, which compares the LEF byte for
+  byte, its first line with the router's version included.
+- The four-state run's testbench prints its pass line even when an
+  assertion in the RTL fails; the run fails then on the simulator's exit
+  code alone.
 
 ## Release
+
+### Release 1.3
+
+Release 1.3 recovers power on the 1.1 GHz grade. Each SRAM's clock now
+passes a clock gate enabled by the SRAM's chip enable, with `scan_en` as
+its test enable, so an SRAM that neither reads nor writes sees no edge. It
+is an ECO on release 1.1's hand-off layout: the frozen RTL and every stage
+script stay as they are, the RTL change is a patch
+(`eco/sram_clock_gate.patch`) that make applies to a copy of `rtl/` in
+`build/power/rtl`, and one stage, `sram_gate` (`flow_power/`), puts 8 gates
+and 16 hold buffers on fill beside their targets and routes only the new
+and changed nets. Its configuration `smd_slice_power` judges the layout
+against the patched copy, with a frozen table that starts from the window
+stage's DEF. The LEF is release 1.1's, so a top takes the new views
+(`build/power/views`) without moving a wire. The 1.2 GHz grade is not
+changed.
+
+The whole run `signoff_1_3` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `72ac98f`, `runs/signoff_1_3.rst`) gave SIGNOFF PASS for
+`smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_power`,
+with the figures above, and rebuilt releases 1.0, 1.1 and 1.2 byte for
+byte. Release 1.3 is the commit that records that run. `make signoff`
+with `SIGNOFF_ARGS=--release` from a clean clone of it judges the four
+configurations with the release bars (run `release_1_3`).
+
+Release 1.2 is commit `bf9ecbe`. To build it, check out that commit and
+run `make signoff`, or `make grade-layout grade-views` for the grade's
+layout and views alone. In this tree the same targets still build it,
+since nothing of either grade's layout changed, and `make check-releases`
+holds its final DEF and GDS to release 1.2's digests.
 
 ### Release 1.2
 
@@ -277,16 +379,19 @@ Make `build/` a link to a folder outside the checkout, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants), and the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of the RTL and of the patched copy of release 1.3 with its four-state run, and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | Both layouts and their views, the release digests, the own checks, the whole sign-off run of the three configurations, then the crossbar and hold reports on the parasitics of the window stage and of the grade (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | The three layouts and their views, the release digests, the own checks, the whole sign-off run of the four configurations, then the crossbar and hold reports on the parasitics of the window stage, the grade and the power ECO, and the SRAM path report (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
 | `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, and the grade's against release 1.2's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
 | `make grade-layout` / `make grade-views` | The 1.2 GHz grade to GDS in `build/grade/final/`, and its views in `build/grade/views/` |
 | `make grade-own-checks` | The grade's own checks: floorplan, layout, pins against release 1.1, scan shift, the four-state run, views against its layout and against release 1.1's LEF, top trial |
+| `make power-layout` / `make power-views` | Release 1.3: the SRAM clock-gating ECO to GDS in `build/power/final/`, and its views in `build/power/views/` |
+| `make power-own-checks` | Release 1.3's own checks: layout and keep-out, scan shift, the four-state run on the patched RTL, views against its layout and against release 1.1's LEF, top trial |
+| `make power-sram-paths` | After a whole run: hold at every SRAM input, SRAM clock to read register, the gates' enables and the SRAM clock slews, before and after the gates |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
 | `make model-test` / `make model-search` | Reference model tests and the lane occupancy search |
 | `make units-image` | The picture of the placed cells by unit in `doc/images/` |
