@@ -34,7 +34,7 @@ own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 
 # Rebuilt layouts of the releases, by digest
 check-releases:
-	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB)
+	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB) --folder power=$(PB)
 
 signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-synth power-layout power-views
 	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks power-own-checks

@@ -45,7 +45,8 @@ build = "python3 tests/faults/released_layout.py"
 command = "make check-releases"
 says = "differs from the released file"
 needs = ["build/flow/eco/smd_slice.def", "build/flow/eco/smd_slice.gds", "build/flow/final/smd_slice.def",
-         "build/flow/final/smd_slice.gds", "build/grade/final/smd_slice.def", "build/grade/final/smd_slice.gds"]
+         "build/flow/final/smd_slice.gds", "build/grade/final/smd_slice.def", "build/grade/final/smd_slice.gds",
+         "build/power/final/smd_slice.def", "build/power/final/smd_slice.gds"]
 
 # design review rows brought back
 [[fault]]
