@@ -63,7 +63,15 @@ frozen check::
     cells_added=24 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=62
 
 The frozen check counts no filler, so ``cells_removed`` is 0 with 120
-fillers gone and the 8 one-site fillers are not among the cells added.
+fillers gone and the 8 one-site fillers are not among the cells added. A
+probe (run ``probe_fill``) gave a copy of the configuration the exception
+``except = ["FILLER_154_16*"]`` for the fill under bank 1's gate, with a
+reason, and the check failed on it::
+
+    fail listed: 1 frozen.except names that match no change: FILLER_154_16*
+
+So the removed fill cannot be listed by region under ``except``, and the
+fill report of the stage stands in for that list.
 
 Before and after
 ----------------
