@@ -44,6 +44,7 @@ Run                    Netlist                         Stage reached       WNS (
 `power_baseline`_      1.1's layout, power, SRAMs      sign-off, power     +82.0     0         +8.7       0         --     12,340
 `power_eco`_           ECO, 8 gates, 16 buffers        sign-off, whole     +82.0     0         +8.9       0         0      --
 `signoff_1_3`_         ECO, 8 gates, 16 buffers        sign-off, whole     +82.0     0         +8.9       0         0      --
+`release_1_3`_         ECO, 8 gates, 16 buffers        sign-off, release   +82.0     0         +8.9       0         0      --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -139,9 +140,11 @@ times its SRAM paths, before the SRAM clock gates. ``power_eco`` is the
 stage that gates the SRAM clocks on release 1.1's layout, with the trials
 before it and sign-off's run on its layout. ``signoff_1_3`` is the whole
 run of the four configurations from a clean clone, whose ECO row is given
-here (the other three repeated their earlier figures). Its area is left
-out, as for the grade.
+here (the other three repeated their earlier figures), and
+``release_1_3`` its release commit judged with the release bars. Its area
+is left out, as for the grade.
 
 .. _power_baseline: power_baseline.rst
 .. _power_eco: power_eco.rst
 .. _signoff_1_3: signoff_1_3.rst
+.. _release_1_3: release_1_3.rst

@@ -25,7 +25,7 @@ clone in an empty build folder, gave SIGNOFF PASS for all four sign-off
 configurations in both modes at SS, TT and FF, with the planted faults
 caught and the project's own checks passing, the top trials included.
 `make signoff` with `--release` from a clean clone of the release commit
-judges all four with the release bars (run `release_1_3`). No item is
+then passed the release bars for all four (run `release_1_3`). No item is
 pending.
 
 The saving is what the kit's SRAM view charges: it draws 1.345 pJ on every
@@ -47,7 +47,8 @@ budgets, scan, crossings and outline goals, and give their own modes and
 SDC. `make signoff` builds the three layouts once, checks that the rebuilt
 ECO-stage and final DEF and GDS equal releases 1.0's and 1.1's and the
 grade's final ones release 1.2's (`make check-releases`, digests in
-`signoff/released_layouts.txt`), runs the own checks of each and the four
+`signoff/released_layouts.txt`; since release 1.3 also the ECO's final
+ones), runs the own checks of each and the four
 configurations, then the reports on the parasitics of the window stage,
 the grade and the power ECO, and the SRAM paths before and after the
 gates.
@@ -266,9 +267,13 @@ The whole run `signoff_1_3` (`make signoff SIGNOFF_ARGS=--record` from a
 clean clone of `72ac98f`, `runs/signoff_1_3.rst`) gave SIGNOFF PASS for
 `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_power`,
 with the figures above, and rebuilt releases 1.0, 1.1 and 1.2 byte for
-byte. Release 1.3 is the commit that records that run. `make signoff`
-with `SIGNOFF_ARGS=--release` from a clean clone of it judges the four
-configurations with the release bars (run `release_1_3`).
+byte. Release 1.3 is commit `531d93f`, which records that run. A second
+`make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of it
+passed the release bars for all four configurations, with the same figures
+(run `release_1_3`, `runs/release_1_3.rst`). After the release, `make
+check-releases` was given the ECO's final DEF and GDS as release 1.3's
+digests. It passed on the record run's build, and its fault was caught,
+but no whole run has been made since.
 
 Release 1.2 is commit `bf9ecbe`. To build it, check out that commit and
 run `make signoff`, or `make grade-layout grade-views` for the grade's
@@ -297,8 +302,8 @@ that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
 clean clone of it passed the release bars for all three configurations,
 with the same figures (run `release_1_2`, `runs/release_1_2.rst`). After
 the release, `make check-releases` was given the grade's final DEF and GDS
-as release 1.2's digests. It passed on the release run's build, and its
-fault was caught, but no whole run has been made since.
+as release 1.2's digests. It passed on the release run's build, its fault
+was caught, and the whole run `signoff_1_3` ran it with the six digests.
 
 Release 1.1.1 is commit `37bc878`. To build it, check out that commit and
 run `make signoff`, or `make layout views` for its layout and views alone.
@@ -384,7 +389,7 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
 | `make signoff` | The three layouts and their views, the release digests, the own checks, the whole sign-off run of the four configurations, then the crossbar and hold reports on the parasitics of the window stage, the grade and the power ECO, and the SRAM path report (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
-| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, and the grade's against release 1.2's |
+| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, and the power ECO's against release 1.3's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
 | `make grade-layout` / `make grade-views` | The 1.2 GHz grade to GDS in `build/grade/final/`, and its views in `build/grade/views/` |
