@@ -98,7 +98,9 @@ the environment, and a new build folder, passed in 8 minutes 34 seconds::
     SIGNOFF PARTIAL smd_slice_power (not signed off): 5 passed; not run: gatesim, ...
     ci: every step passed
 
-The ECO's layout and its sign-off run only in ``make signoff``
+The same command on a clean clone of ``e71b365``, after release 1.3 and
+the change to ``check-releases``, passed in 6 minutes 20 seconds. The
+ECO's layout and its sign-off run only in ``make signoff``
 (`signoff_1_3`_).
 
 .. _signoff_1_3: signoff_1_3.rst
