@@ -23,11 +23,12 @@ ci: model-test signoff-function ci-flow power-xcheck power-function lp-xcheck lp
 	@echo "ci: every step passed"
 
 # Whole sign-off: every layout, the project's own checks, the command on the
-# frozen design, the window stage, the 1.2 GHz grade and the register-gated
+# frozen design, the window stage, the 1.2 GHz grade and the power-driven
 # layout, then the reports that read their parasitics
-# Release 1.3's layout is rebuilt and held to its digests, but it is not
-# judged again: release 1.4 supersedes it, and smd_slice_power can be run by
-# hand.
+# The layouts of releases 1.3 and 1.4 are rebuilt and held to their digests,
+# but they are not judged again: release 1.5 supersedes them.
+# smd_slice_power can be run by hand, and the own checks of release 1.4's
+# layout with LP_CHECKED=lp.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2 smd_slice_lp
@@ -40,7 +41,8 @@ check-releases:
 	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB) --folder power=$(PB) \
 		--folder lp=$(LB)
 
-signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-layout lp-synth lp-layout lp-views
+signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-layout lp-synth lp-layout pd-layout \
+		pd-views
 	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks lp-own-checks
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) || status=1; \
@@ -73,8 +75,13 @@ include tools/grade.mk tools/grade_checks.mk
 # The SRAM clock-gating ECO, in a build folder of its own
 include tools/power.mk tools/power_checks.mk
 
-# The register-gated 1.1 GHz layout, in a build folder of its own
-include tools/lp.mk tools/lp_checks.mk
+# The register-gated 1.1 GHz layout of release 1.4, in a build folder of its own
+include tools/lp.mk
+
+# The power-driven 1.1 GHz layout, in a build folder of its own, and the own
+# checks of the register-gated configuration, which judge it
+include scripts/power_test.mk tools/power_test.mk
+include tools/pd.mk tools/lp_checks.mk
 
 # SRAM paths before and after the gates, each on its own run's parasitics
 .PHONY: power-sram-paths

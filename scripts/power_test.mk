@@ -24,10 +24,18 @@ power-test: $(POWER_TEST_VCD)
 # Groups of the test against the line rate of release 1.4's layout
 # The line rate is read from the groups kept in runs/, or from a sign-off
 # run folder on the same DEF if POWER_TEST_RUN names one.
-power-test-compare: $(POWER_TEST_PROFILE)/instances.tsv scripts/power_test_compare.py scripts/power_groups.py
+# The layout stages that price the test wait for this comparison to pass.
+POWER_TEST_COMPARED := $(POWER_TEST_PROFILE)/compare.txt
+
+$(POWER_TEST_COMPARED): $(POWER_TEST_PROFILE)/instances.tsv scripts/power_test_compare.py scripts/power_groups.py \
+		$(POWER_TEST_REFERENCE)
+	@rm -f $@
 	$(PYTHON) scripts/power_test_compare.py --test $(POWER_TEST_PROFILE) \
 		$(if $(POWER_TEST_RUN),--signoff $(POWER_TEST_RUN),--reference $(POWER_TEST_REFERENCE)) \
-		2>&1 | tee $(POWER_TEST_PROFILE)/compare.txt
+		2>&1 | tee $@.new
+	@mv $@.new $@
+
+power-test-compare: $(POWER_TEST_COMPARED)
 
 # Groups of the test on any routed layout, with no reference
 power-test-profile: $(POWER_TEST_PROFILE)/instances.tsv scripts/power_test_compare.py scripts/power_groups.py

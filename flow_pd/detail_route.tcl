@@ -1,0 +1,1 @@
+../flow_lp/detail_route.tcl

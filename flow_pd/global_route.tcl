@@ -1,0 +1,78 @@
+# Global route
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Load the slow and fast corners
+define_corners ss ff
+foreach lib $lib_files {
+    read_liberty -corner ss $lib
+    read_liberty -corner ff [string map {_SS_ _FF_} $lib]
+}
+read_db [stage_file cts odb]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_constraints
+price_power_test global_route
+file mkdir $build_dir/global_route
+
+# Route
+# Every layer keeps a quarter of its tracks back for the detailed router.
+# M2 and M3 give up more, because the cell pins and the rails crowd them and
+# the crossbar's short hops all start there.
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+global_route -congestion_iterations 100 -verbose
+
+# Time on the global routes
+estimate_parasitics -global_routing
+foreach corner {ss ff} {
+    puts [format "global_route: routed, %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+
+# Repair setup on the routes
+# The routes of the nets that the repair touches are redone at the end.
+global_route -start_incremental
+repair_design
+repair_timing -setup
+detailed_placement
+global_route -end_incremental
+
+# Route again from scratch
+# An incremental route prints no overflow of its own, so the routes are made
+# whole once more and their congestion table is the record. The router stops
+# with an error on any overflow left, the incremental one below too.
+global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $build_dir/global_route/congestion.rpt
+
+# Repair hold on the final routes
+# Hold comes last, because a new route moves the short paths by a few ps.
+set hold_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# Check antennas on the routes
+# The kit's technology LEF has no antenna rules, so this finds nothing
+# unless the LEF changes.
+set antennas [check_antennas -report_file $build_dir/global_route/antenna.rpt]
+if {$antennas} {
+    error "global_route: $antennas nets break the antenna rules"
+}
+
+# Report
+global_connect
+check_supplies
+check_placement -verbose
+estimate_parasitics -global_routing
+report_wire_length -summary -global_route
+report_stage_timing global_route
+foreach corner {ss ff} {
+    puts [format "global_route: %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \
+        [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+}
+check_constraints
+save_stage global_route

@@ -1,0 +1,28 @@
+# Timing repair at the slow corner
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage scan_stitch
+read_constraints
+price_power_test repair
+estimate_parasitics -placement
+
+# Buffer the ports
+# Every port that switches gets a cell of its own, so that the load and
+# driver of the SDC stay off the logic inside.
+buffer_ports
+
+# Repair slew, capacitance, fanout and long wires
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+estimate_parasitics -placement
+
+# Repair setup
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+global_connect
+check_supplies
+estimate_parasitics -placement
+report_stage_timing repair
+check_constraints
+save_stage repair
