@@ -34,6 +34,13 @@ foreach box [list [list [expr {$x1 - $ring}] [expr {$y1 - $ring}] $x1 [expr {$y2
 }
 puts [format "global_place: %.1f um ring at %d%% density around the keep-out" $keepout_halo $keepout_halo_density]
 
+# Thin out the cells in the box north-east of the keep-out
+lassign [lmap value $relief_box { expr {round($value * $dbu)} }] x1 y1 x2 y2
+set relief [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+$relief setMaxDensity $relief_density
+lappend halos $relief
+puts [format "global_place: %d%% density in the box {%s} um" $relief_density $relief_box]
+
 # Place timing-driven, with room for routes
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 

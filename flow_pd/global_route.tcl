@@ -41,10 +41,31 @@ global_route -end_incremental
 
 # Route again from scratch
 # An incremental route prints no overflow of its own, so the routes are made
-# whole once more and their congestion table is the record. The router stops
-# with an error on any overflow left, the incremental one below too.
+# whole once more and their congestion table is the record.
 global_route -congestion_iterations 100 -verbose \
     -congestion_report_file $build_dir/global_route/congestion.rpt
+
+# Stop on overflow
+# The router ends with overflow left and no error, so its report is read.
+# An incremental route prints no congestion table but writes the report
+# again.
+proc check_overflow {label} {
+    set report $::build_dir/global_route/congestion.rpt
+    set overflow 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set overflow [regexp -all -line {^violation type:} [read $channel]]
+        close $channel
+    }
+    if {$overflow} {
+        error "global_route: $overflow gcells over capacity $label, listed in $report"
+    }
+    puts "global_route: no gcell over capacity $label"
+}
+check_overflow "after the full route"
+if {[file exists $build_dir/global_route/congestion.rpt]} {
+    file rename -force $build_dir/global_route/congestion.rpt $build_dir/global_route/congestion_full.rpt
+}
 
 # Repair hold on the final routes
 # Hold comes last, because a new route moves the short paths by a few ps.
@@ -54,6 +75,7 @@ global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+check_overflow "after hold repair"
 
 # Check antennas on the routes
 # The kit's technology LEF has no antenna rules, so this finds nothing

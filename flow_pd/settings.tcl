@@ -38,6 +38,14 @@ if {[info exists ::env(PD_PRICING)]} {
 set area_per_power 1
 source $root_dir/tools/power_pricing.tcl
 
+# Global placement
+# A box north-east of the keep-out is placed at half density during global
+# placement. The final global routes of the priced layouts were over
+# capacity there by one track on 2 to 10 gcells, and the router's tightest
+# area lay at 76 to 79 um, 93 to 100 um in six of eight layouts.
+set relief_box {72.0 90.0 84.0 104.0}
+set relief_density 50
+
 # Scan chains
 # Consecutive flops share a clock gate where they can, so that a shift hop
 # stays inside one gate's subtree and carries little skew.
