@@ -370,3 +370,83 @@ SRAM sums and the first three savings.
        its row in ``tb/pending``, for a run by hand.
      - ``runs/power_line_rate.rst`` (run ``line_smd_slice_power``), and
        ``make check-releases`` in the release run
+
+Plan for release 1.5
+--------------------
+
+The plan to lay release 1.4's netlist out again with power priced in
+placement and repair was worked through with release 1.4's layout record,
+flow scripts, make includes and patches, and with the layout tool's help
+for its power test, its price of power and its power recovery. The plan's
+figures agreed with the record (27.48 mW by group, 1.57 mW of data-path
+buffers, 929 tree buffers, +68.5 ps of setup at SS).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - The bound, the run bit and the tables are written long before the
+       workload's steady window, and the layout tool plays at most 2,048
+       cycles of a port VCD from its start, with no start state. A VCD of
+       the window leaves the core held, so placement prices an idle block;
+       a VCD from time 0 ends inside reset and table loading.
+     - High
+     - The power test is a stimulus of its own (``scripts/power_test_vcd.py``,
+       2,048 cycles): reset, the bound (23) and the run bit over APB, then
+       dense frames every 4 cycles. The tables are not loaded, so read data
+       is not representative. Before any stage prices it, its power on
+       release 1.4's layout is held group by group to release 1.4's line
+       rate (``make power-test-compare``, within 15% on the SRAMs, gates and
+       gated registers and 30% elsewhere).
+     - ``make power-test-compare`` on release 1.4's layout (every group
+       within its tolerance, ``runs/lp_power_driven.rst``), and the planted
+       fault ``pd_power_test_no_run``
+   * - 21
+     - Release 1.4's synthesis and stages hash the doubly patched copy, so a
+       gate added to ``eco/register_clock_gate.patch`` changes its netlist
+       and its final DEF no longer matches its digest.
+     - Medium
+     - Release 1.5 keeps release 1.4's RTL and netlist unchanged
+       (``build/lp/synth``); a further gate is a later release with its own
+       patch, copy and synthesis.
+     - ``make check-releases`` in the whole run of release 1.5
+   * - 22
+     - Most of ``flow_lp/``'s stages link to release 1.0's frozen scripts,
+       so a pricing switch in the stages that place or repair, the scan
+       order or a stage before the hold ECO would edit files that releases
+       1.0 to 1.4 rebuild from.
+     - Medium
+     - Release 1.5 has a flow folder of its own (``flow_pd/``) with links to
+       the stages that do not change and its own scripts for those that do,
+       and a build folder of its own (``build/pd``).
+     - ``git diff`` of ``flow/`` and ``flow_lp/`` since release 1.4 is empty,
+       and ``make check-releases`` passes for releases 1.0 to 1.4
+   * - 23
+     - ``repair_timing -recover_power`` gives away all slack above about
+       10 ps and skips setup repair, and the flow's extraction reads 10 to
+       12 ps worse than sign-off's, so the layout would land near +20 ps at
+       sign-off, under the +25 ps kept.
+     - Medium
+     - The recovery stage runs with the setup uncertainty raised by the kept
+       25 ps, and the last ECO repairs setup up to the kept margin and fails
+       below it.
+     - Setup at SS in the whole run of ``smd_slice_lp``, setup before and
+       after the recovery stage in ``runs/lp_power_driven.rst``, and the
+       planted fault ``pd_kept_setup_margin``
+   * - 24
+     - The power test prices glitches, which sign-off does not count, and on
+       global routes the priced setup repair may hold early inputs back with
+       delay cells, whose power sign-off charges without crediting the
+       glitches that they remove.
+     - Low
+     - Each priced stage is judged against the same layout with pricing
+       off, and the delay cells that the priced repair adds are counted;
+       pricing stays only where it gains at sign-off.
+     - The routed pairs judged with ``--only power,ir,slack``, with power by
+       group, in ``runs/lp_power_driven.rst``

@@ -176,12 +176,199 @@ The first two come to 0.47 mW only if both disappear whole, so the next
 layout must also take some of the root tree or of the setup and slew
 buffers.
 
+The power test
+--------------
+
+The layout tool prices a VCD of the block's ports that it plays for at
+most 2,048 cycles from the file's start, with no start state (review row
+20). ``scripts/power_test_vcd.py`` writes one (``make power-test``): both
+resets low for 8 ``pclk`` cycles, the APB writes of ``BOUND`` = 23 and
+``CTRL.run`` = 1, then from edge 209 a dense frame every 4 cycles, 460 in
+all, with the zero ring moving by 7 as in the workload run and random
+``ring_frame`` values between frames. The tables are not loaded, so the
+SRAMs' read data is not representative: the banks' ``read_data`` reads
+low and the lanes' ``read_value`` and ``accumulator`` high.
+
+Before any stage priced it, ``make power-test-compare`` played it on
+release 1.4's routed layout with the layout tool's
+``report_power_profile -glitch -port_nets``, on the tool's own extraction,
+and held it group by group to the line rate of ``lp_attempt3_halo``, kept
+in ``runs/lp_attempt3_halo_groups.tsv``:
+
+==============================  ==========  ===========  ==========  =======
+Group                           Line rate   Power test   Difference  Allowed
+==============================  ==========  ===========  ==========  =======
+SRAMs                           18.181      16.260       -10.6%      15%
+Clock gates                     0.211       0.206        -2.2%       15%
+Clock buffers and inverters     2.296       2.239        -2.4%       30%
+Registers                       3.680       3.697        +0.5%       30%
+Gated registers                 3.182       3.205        +0.7%       15%
+Registers on the root tree      0.499       0.493        -1.2%       30%
+Registers of ``g_bank``         1.148       0.920        -19.8%      30%
+Registers of ``g_lane``         1.977       2.211        +11.8%      30%
+Other logic                     3.114       3.432        +10.2%      30%
+Leakage                         1.103       1.098        -0.4%       30%
+Total                           27.483      25.835       -6.0%       30%
+==============================  ==========  ===========  ==========  =======
+
+The SRAMs read 11% low because the first 209 cycles hold no frame. The
+SRAMs, gates and gated registers, which placement must see right, are held
+to 15%, the rest to 30%, and a difference under 0.02 mW passes. The tool's
+extraction gives 9% more wire capacitance than sign-off's, and moves the
+test's total by +0.112 mW against sign-off's TT SPEF. The test without the
+run bit fails the comparison (SRAMs at 1.080 mW, 12 of 18 groups outside),
+which is the planted fault ``pd_power_test_no_run``.
+
+On every later layout the same profile (``make power-test-profile``) gave a
+first reading before sign-off. Its totals moved with sign-off's: run
+``pd3`` read 0.20 mW under ``pd_try3`` there and 0.24 mW under it at
+sign-off.
+
+Runs
+----
+
+Each layout was built with ``make pd-layout`` (4 threads) in ``build/pd``,
+or with ``PD_PRICING=0`` in ``build/pd_off`` for the same stages unpriced,
+and judged with::
+
+    signoff run signoff/smd_slice_lp.toml -D layout=BUILD --only power,ir,slack -j 6 --out build/signoff/RUN
+
+The parts come from ``scripts/power_breakdown.py`` on each run. Power is in
+mW at line rate, setup and hold are sign-off's worst in ps, and the
+overflow is the final global route's:
+
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ========
+Run             Total  SRAMs  Gates  Root   Gated  Regs   Setup  Wire   Hold   Other  Setup  Hold   Overflow
+                                     tree   trees         bufs   bufs   bufs   logic  (ps)   (ps)
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ========
+release 1.4     27.48  18.18  0.21   0.66   1.64   3.68   0.59   0.53   0.45   1.54   +68.5  +7.9   0
+``pd_off``      27.23  18.18  0.21   0.75   1.50   3.70   0.52   0.54   0.30   1.54   +37.3  +9.3   1
+``pd1``         27.21  18.17  0.21   0.74   1.45   3.71   0.62   0.46   0.37   1.49   +43.1  +9.7   9
+``pd_try3``     27.10  18.17  0.22   0.74   1.42   3.73   1.04   0.01   0.28   1.49   +36.9  +9.1   10
+``pd3_off``     27.05  18.18  0.27   0.68   1.35   3.70   1.07   0.01   0.27   1.53   +41.4  +9.9   3
+``pd3``         26.86  18.17  0.29   0.71   1.13   3.72   1.04   0.01   0.30   1.49   +43.1  +8.4   4
+``pd_place``    26.97  18.17  0.25   0.70   1.28   3.73   1.05   0.01   0.29   1.49   +43.7  +9.6   10
+``pd_rep``      27.16  18.18  0.24   0.72   1.45   3.69   1.05   0.01   0.28   1.54   +36.5  +9.5   0
+``pd_box_off``  26.95  18.18  0.27   0.66   1.31   3.70   1.03   0.01   0.26   1.53   +39.5  +9.0   0
+``pd_box``      26.84  18.17  0.30   0.75   1.09   3.74   1.01   0.00   0.30   1.48   +36.4  +10.1  0
+==============  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====  ========
+
+"Other logic" takes in the port and rebuilt-logic cells and synthesis's
+own inverters. The runs ending in ``_off`` are the same stages with
+pricing off; ``pd_place`` prices global placement alone and ``pd_rep`` the
+repairs alone.
+
+Attempt 1 (``pd1``) put in the plan's changes. Placement and every stage
+that repairs price the test, with ``set_opt_config -area_per_power 1``.
+Each chain visits the flops of one clock gate before the next's, groups in
+bands of 20 um and flops in bands of 5 um, so that 150 of 8,605 hops
+cross from one gate's subtree to another's, against 3,779 in release 1.4.
+The hold buffers on scan inputs fell from 3,596 to 175 and the hold
+buffers in all from 4,936 to 1,994. The recovery stage (``recover``)
+spends the setup slack above the uncertainty raised by the kept 25 ps. It
+gained 0.27 mW in all, but pricing gained only 0.02 mW over ``pd_off``.
+Its recovery was taken back whole by the tool (RSZ-9930) twice before it
+held at an aim 11 ps above the raised uncertainty, so the stage now tries
+again 2 ps higher each time, up to 8 times.
+
+Attempt 2 (``pd_try3``) followed the breakdown's two largest data-path
+items. The 60 um limit on unbuffered wires had put 682 buffers (0.35 mW)
+on nets such as the banks' read data, whose paths have over 300 ps of
+slack at SS; repair now buffers for slew, load and timing only. Setup
+repair then took on the long nets (1.04 mW of setup buffers against
+0.62), for a net gain of 0.03 mW. The SRAM gates now hang one level above
+the nearest register leaf, so that each SRAM's clock arrives with the
+registers' and not a gate's delay after them, and the hold buffers on the
+SRAM pins fell from 567 to 439. It gained 0.12 mW, 0.09 mW of it in hold
+buffers.
+
+Attempt 3 (``pd3``) took on the gated subtrees. The tree report showed a
+BUFx12f behind nearly every register gate (235 BUFx12f in all), because
+an ICGx1 cannot drive its group. An ICGx4 has the same clock pin load
+(2.27 fF) and drives the group's subtree itself, so the clock tree stage
+sizes every register gate to ICGx4 before the tree is built, and the SRAM
+gates keep their leaf buffers. The tree fell to 606 buffers and drew 0.32
+mW less, for 0.07 mW more in the gates: 26.86 mW. Its final global route,
+like those of ``pd1``, ``pd_try3`` and ``pd_place``, was over capacity by
+one track on a few gcells, mostly at 77.5 to 78.1 um and 93 to 102 um,
+where the router's tightest area lay in six of eight layouts.
+
+Attempt 4 (``pd_box``) placed a box of 12 by 14 um there (72 to 84 um, 90
+to 104 um) at half density during global placement, as release 1.4 did in
+a ring round the keep-out. Its global route ends with no gcell over
+capacity, and the stage now stops on any. It draws 26.84 mW at line rate,
+0.16 mW under the goal, with setup at +36.4 ps and hold at +10.1 ps. This
+is the released layout.
+
+Pricing stage by stage
+----------------------
+
+The tool prices glitches, which sign-off does not count, so each priced
+layout was judged against the same stages unpriced (review row 24):
+
+==========================================  ======  =====================
+Stages priced                               mW      Against none priced
+==========================================  ======  =====================
+none (``pd3_off``)                          27.046
+global placement alone (``pd_place``)       26.968  -0.078
+the repairs alone (``pd_rep``)              27.164  +0.118
+all (``pd3``)                               26.860  -0.186
+none, with the box (``pd_box_off``)         26.951
+all, with the box (``pd_box``)              26.839  -0.112
+==========================================  ======  =====================
+
+Priced placement lines each gated group up under its gate: the gated
+subtrees drew 1.13 mW against 1.35 unpriced. Priced repairs alone cost
+0.12 mW, but on a priced placement they gained a further 0.11 mW, so
+every stage stays priced. No stage's log names RSZ-9990, the tool's
+message for an early input held back, so the priced repairs added no such
+delay cells. The priced layouts carry more hold buffers (1,546 against
+1,474 with the box, 1,650 against 1,364 without), for 0.01 to 0.03 mW.
+
+Tried and dropped
+-----------------
+
+Four ideas were judged on the tool's profile of the routed layout, or on
+its global route, and dropped before sign-off. ``set_opt_config
+-area_per_power 2`` was to line the groups up harder, but the tree read
+0.15 mW more and each of four recovery tries was taken back.
+``-spend_slack 1`` spent the slack in placement and repair instead of the
+recovery stage, and read 0.20 mW more than the same layout without it.
+ICGx2 register gates read 0.05 mW more than attempt 2's ICGx1 ones. A
+routability aim of 0.95 in global placement cleared the unpriced layout's
+overflow but left the priced one's at 11.
+
+Setup before and after recovery
+-------------------------------
+
+The recovery stage runs with the setup uncertainty at 52 ps, 25 ps above
+the constraints' 27 ps, and aims 5 ps above it (review row 23). In
+``pd_box`` it reads +62.8 ps at SS before and +17.5 ps after, on the
+flow's extraction once the 2,554 changed nets are routed again, so the ECO
+repairs setup to +29.8 ps, above the kept margin. Sign-off reads +36.4
+ps. The flow's extraction read 5 to 8 ps worse than sign-off's in every
+run above.
+
+What limits the figure
+----------------------
+
+The eight SRAMs draw 18.17 mW, two thirds of the total, and the registers
+3.74 mW; neither changes much with the layout. Of the 0.64 mW saved
+against release 1.4, the clock tree's buffers gave 0.46 mW (594 against
+929), less 0.09 mW in the larger gates, the hold buffers 0.15 mW, the
+setup and wire buffers 0.11 mW and the rest of the logic 0.06 mW, while
+the registers drew 0.06 mW more. The margin of 0.16 mW is about what the
+tree's placement alone moved between runs in release 1.4 (0.15 mW).
+
 Not checked here
 ----------------
 
-The grouping rests on instance names. Gates are grouped by their wrapper's
+The parts rest on instance names. Gates are grouped by their wrapper's
 name with the lane, bank or entry index removed, and repair kinds by the
 prefixes above, so a renamed cell would move to the row of names not given
-by repair. The activity comes from a simulation without cell delays, so
-glitch power is left out, as in the sign-off figure. The savings above are
-upper bounds read from this layout, not measured on another.
+by repair. Sign-off's activity comes from a simulation without cell
+delays, so glitch power is left out, while the tool's profile counts it.
+The power test's read data is not representative, since the tables are
+not loaded. The power of the SRAMs is that of the kit's typical-only view.
+Each attempt was one layout; the runs' spread between placements was not
+measured here beyond the pairs above.

@@ -52,6 +52,11 @@ Run                    Netlist                         Stage reached       WNS (
 `lp_layout`_           RTL 4, attempt 4                sign-off, timing    +75.2     0         +8.7       1         --     --
 `signoff_1_4`_         RTL 4, 28,316 cells             sign-off, whole     +68.5     0         +7.9       0         0      --
 `release_1_4`_         RTL 4, 28,316 cells             sign-off, release   +68.5     0         +7.9       0         0      --
+`lp_power_driven`_     RTL 4, priced, attempt 1        sign-off, timing    +43.1     0         +9.7       9         --     --
+`lp_power_driven`_     RTL 4, priced, attempt 2        sign-off, timing    +36.9     0         +9.1       10        --     --
+`lp_power_driven`_     RTL 4, priced, attempt 3        sign-off, timing    +43.1     0         +8.4       4         --     --
+`lp_power_driven`_     RTL 4, priced, attempt 4        sign-off, timing    +36.4     0         +10.1      0         --     --
+`lp_power_driven`_     RTL 4, unpriced, attempt 4      sign-off, timing    +39.5     0         +9.0       0         --     --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -175,3 +180,10 @@ the register-gated layout fails on its listed power miss alone.
 
 .. _signoff_1_4: signoff_1_4.rst
 .. _release_1_4: release_1_4.rst
+
+``lp_power_driven`` lays RTL 4's netlist out again with placement and
+repair pricing a power test, each attempt judged for timing, power and
+drop only, with the overflow of its final global route; the unpriced row
+is the same stages with pricing off.
+
+.. _lp_power_driven: lp_power_driven.rst
