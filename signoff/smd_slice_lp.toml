@@ -89,13 +89,14 @@ command = "make -o build/pd/final/smd_slice.gds lp-crossbar-report"
 says = "so the routed wires have no parasitics"
 needs = ["build/pd/eco/smd_slice.odb", "build/pd/eco/smd_slice.spef", "build/pd/final/smd_slice.def"]
 
-# the power test without the run bit: no frame is accepted, and the
-# comparison with release 1.4's line rate fails
+# the power test written again without the run bit: no frame is accepted,
+# and the comparison with release 1.4's line rate fails
 [[fault]]
 name = "pd_power_test_no_run"
-command = "make power-test-compare POWER_TEST_DIR=build/pd/power_test/no_run POWER_TEST_ARGS=--no-run"
+build = "python3 scripts/power_test_vcd.py --no-run --out build/pd/power_test/power_test.vcd"
+command = "make power-test-compare"
 says = "power_test_compare: FAIL: SRAMs at "
-needs = ["build/lp/final/smd_slice.odb", "build/lp/final/smd_slice.def"]
+needs = ["build/lp/final/smd_slice.odb", "build/lp/final/smd_slice.def", "build/pd/power_test/power_test.vcd"]
 
 # a kept setup margin that the layout cannot reach: the last ECO fails
 [[fault]]
