@@ -811,3 +811,18 @@ release 1.4 on, ``make signoff`` judges ``smd_slice``,
 ``smd_slice_window``, ``smd_slice_1g2`` and ``smd_slice_lp``. Release 1.3
 is superseded: its layout is still rebuilt and held to its digests, and
 ``smd_slice_power`` is run by hand.
+
+From release 1.5 on, ``smd_slice_lp`` judges the power-driven layout in
+``build/pd``. It lays release 1.4's netlist out again (``flow_pd/``) on the
+same die, SRAM places, pins, grid and keep-out, with global placement and
+every repair pricing a power test of the ports, the scan chains ordered by
+clock gate, and a stage that spends setup slack above a kept 25 ps on power
+before the hold ECO. The layout sizes every register gate's cell to ICGx4,
+the same function as the RTL's ICGx1 with a stronger output, and the SRAM
+gates stay ICGx1 beside their leaf buffers. Its own checks are the ``lp-``
+targets above, now run on this layout (``LP_CHECKED=lp`` runs them on
+release 1.4's). Its faults add the power test written without the run bit,
+which the test's comparison with release 1.4's line rate must fail
+(``make power-test-compare``), and a kept setup margin that the layout
+cannot reach, which the last ECO must fail. Release 1.4's layout is still
+rebuilt and held to its digests, but no longer judged.
