@@ -533,6 +533,48 @@ For a top at 1.1 GHz, take ``build/lp/views`` in place of
 ``build/flow/views`` or ``build/power/views``. The 1.2 GHz grade is not
 changed by release 1.4, and its views stay in ``build/grade/views``.
 
+Release 1.5, the power-driven layout
+------------------------------------
+
+Release 1.5 lays release 1.4's netlist out again at 909 ps with placement
+and repair pricing a power test, and draws 26.84 mW at line rate, under
+the goal of 27.0 mW. The RTL, the gates, the ports, the registers and the
+cycles are release 1.4's, so the firmware and the interface are as before.
+``make pd-views`` writes its views to ``build/pd/views/`` under the same
+file names as release 1.1's: GDS, LEF, netlist, SS and FF SPEF, SDC, and SS
+and FF Liberty.
+
+The layout keeps release 1.1's die, SRAM places and orientations, pin
+plan, supply grid and monitor keep-out, blocked on M1 to M7. Its LEF is
+byte for byte release 1.1's (``make lp-check-views``), so a top placed and
+routed for 1.1 or 1.4 takes release 1.5 without moving a wire, and the top
+trial on its views passed as on 1.1's. Every cell and wire inside is new,
+so the top must be timed and its power summed again with release 1.5's
+models, netlist and SPEF. The register gates are ICGx4 cells in this
+layout, the SRAM gates ICGx1.
+
+=========================================  ===============  ===============  ===============
+Figure                                     Release 1.1      Release 1.4      Release 1.5
+=========================================  ===============  ===============  ===============
+Power at line rate                         39.02 mW         27.48 mW         26.84 mW
+Setup at SS                                +82.0 ps         +68.5 ps         +36.4 ps
+Hold at FF, register to register           +8.7 ps          +7.9 ps          +10.1 ps
+Hold at FF, inputs without drivers         +9.9 ps          +10.3 ps         +9.9 ps
+Worst hold at an SRAM input at FF          +13.4 ps         +13.8 ps         +20.9 ps
+Static drop, worst rail                    0.44%            0.32%            0.55%
+Placed cells                               40,711           37,355           33,136
+=========================================  ===============  ===============  ===============
+
+Release 1.5's figures come from the ``smd_slice_lp`` run of the whole
+sign-off run ``signoff_1_5`` and the hold and SRAM path reports after it.
+Its setup slack is lower than release 1.4's by design: a stage of the
+layout spends the slack above a kept 25 ps on smaller cells
+(``runs/lp_power_driven.rst``).
+
+For a top at 1.1 GHz, take ``build/pd/views`` in place of ``build/lp/views``.
+The 1.2 GHz grade is not changed by release 1.5, and its views stay in
+``build/grade/views``.
+
 Power at line rate
 ------------------
 
@@ -549,6 +591,7 @@ Release                  Clock        Line rate   SRAMs       Static drop     Ru
 1.2                      1.2 GHz      42.43 mW    27.11 mW    0.50%, 0.46%    ``line_smd_slice_1g2``
 1.3                      1.1 GHz      32.35 mW    18.19 mW    0.37%, 0.36%    ``line_smd_slice_power``
 1.4                      1.1 GHz      27.48 mW    18.18 mW    0.32%, 0.32%    ``signoff_1_4``
+1.5                      1.1 GHz      26.84 mW    18.17 mW    0.55%, 0.53%    ``signoff_1_5``
 =======================  ===========  ==========  ==========  ==============  ========================
 
 The drop is given for ``VDD`` and ``VSS``. As history, the whole-test means
@@ -585,10 +628,10 @@ Known limits
   count (run ``signoff_1_1``). It is neither padded nor cut.
 * Power leaves out glitches, because the activity comes from a simulation
   without cell delays.
-* Release 1.4 draws 27.48 mW at line rate against a goal of 27.0 mW. The
-  SRAMs' 18.18 mW is the floor, and the gated clock tree and the data
-  paths' repair buffers hold most of the rest (``runs/lp_layout.rst``).
-  Release 1.3 draws 32.35 mW at line rate against the same goal.
+* Release 1.5 meets the goal of 27.0 mW at line rate by 0.16 mW, about
+  what the clock tree's placement alone moved between layouts of release
+  1.4 (``runs/lp_power_driven.rst``). Release 1.4 draws 27.48 mW and
+  release 1.3 32.35 mW at line rate against the same goal.
 * The top trial judged design rules by its router alone, with a stand-in
   monitor of the project's own making. No rule deck ran on a merged GDS of
   a top (run ``top_trial``).

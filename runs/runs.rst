@@ -57,6 +57,7 @@ Run                    Netlist                         Stage reached       WNS (
 `lp_power_driven`_     RTL 4, priced, attempt 3        sign-off, timing    +43.1     0         +8.4       4         --     --
 `lp_power_driven`_     RTL 4, priced, attempt 4        sign-off, timing    +36.4     0         +10.1      0         --     --
 `lp_power_driven`_     RTL 4, unpriced, attempt 4      sign-off, timing    +39.5     0         +9.0       0         --     --
+`signoff_1_5`_         RTL 4, power-driven             sign-off, whole     +36.4     0         +10.1      0         0      --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -187,3 +188,9 @@ drop only, with the overflow of its final global route; the unpriced row
 is the same stages with pricing off.
 
 .. _lp_power_driven: lp_power_driven.rst
+
+``signoff_1_5`` is the whole run of the four configurations from a clean
+clone, whose row of the power-driven layout is given here; the other
+three repeated their figures.
+
+.. _signoff_1_5: signoff_1_5.rst

@@ -37,19 +37,19 @@ smd_slice_lp,bench_clean_latency_cycles,34
 smd_slice_lp,bench_grings_per_s,6.6007
 smd_slice_lp,bench_workload_window_end_ns,6728.51
 smd_slice_lp,bench_workload_window_start_ns,4808.7
-smd_slice_lp,cell_area_um2,6141.52
+smd_slice_lp,cell_area_um2,5735.93
 smd_slice_lp,core_area_um2,23730.5
 smd_slice_lp,die_area_um2,25080.5
 smd_slice_lp,excepted_endpoints,488
 smd_slice_lp,exceptions,7
-smd_slice_lp,hold_slack_ns,0.007885
+smd_slice_lp,hold_slack_ns,0.010059
 smd_slice_lp,max_delays_ns,0.909
 smd_slice_lp,period_ns,0.909
-smd_slice_lp,power_mw,27.4828
-smd_slice_lp,setup_slack_ns,0.068467
+smd_slice_lp,power_mw,26.8389
+smd_slice_lp,setup_slack_ns,0.036431
 smd_slice_lp,synth_cells,28316
 smd_slice_lp,timed_endpoints,35706
-smd_slice_lp,wire_length_um,297933
+smd_slice_lp,wire_length_um,303509
 smd_slice_power,bench_clean_latency_cycles,34
 smd_slice_power,bench_grings_per_s,6.6007
 smd_slice_power,bench_workload_window_end_ns,6728.51

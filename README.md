@@ -15,26 +15,25 @@ The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
 layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
 layer left of centre.
 
-The block is handed off as release 1.4, which lays the 1.1 GHz grade out
-again with clock gates on its SRAMs and on the register groups that hold a
-value for many cycles, and takes its power at line rate from 39.02 mW
-(release 1.1) and 32.35 mW (release 1.3) to 27.48 mW. Power is now taken
-at line rate in every configuration, over the steady window of dense frames
-of sign-off's `workload` run. Release 1.4 misses its goal of 27.0 mW by
-0.48 mW after five attempts, and that goal is its one open item (`tb/pending`,
-`runs/lp_layout.rst`).
+The block is handed off as release 1.5, which lays release 1.4's
+register-gated netlist out again with placement and repair pricing a power
+test, and takes the 1.1 GHz grade's power at line rate from 27.48 mW
+(release 1.4) to 26.84 mW, under its goal of 27.0 mW (39.02 mW in release
+1.1, 32.35 mW in release 1.3). Power is taken at line rate in every
+configuration, over the steady window of dense frames of sign-off's
+`workload` run. The RTL, the netlist, the die and the LEF are release 1.4's,
+so a top placed and routed for 1.1 or 1.4 takes release 1.5 without moving
+a wire.
 
-The whole sign-off run `signoff_1_4`, made by `make signoff` from a clean
+The whole sign-off run `signoff_1_5`, made by `make signoff` from a clean
 clone in an empty build folder, gave SIGNOFF PASS for `smd_slice` (release
-1.0), `smd_slice_window` (release 1.1) and `smd_slice_1g2` (release 1.2,
-the 1.2 GHz grade) in both modes at SS, TT and FF, and SIGNOFF OPEN for
-`smd_slice_lp` on the power goal alone, with every other check, the
-planted faults and the project's own checks passing. It rebuilt releases
-1.0 to 1.3 byte for byte. With the release bars (run `release_1_4`), the
-first three passed again and `smd_slice_lp` failed on the same power goal,
-since a release allows nothing open. Release 1.3 (`smd_slice_power`) draws 32.35 mW at
-line rate against the same goal; its layout is frozen and superseded, so
-`make signoff` rebuilds it and checks its digests but no longer judges it.
+1.0), `smd_slice_window` (release 1.1), `smd_slice_1g2` (release 1.2, the
+1.2 GHz grade) and `smd_slice_lp` (release 1.5) in both modes at SS, TT and
+FF, with the planted faults and the project's own checks passing, and
+rebuilt releases 1.0 to 1.4 byte for byte. Releases 1.3
+(`smd_slice_power`, 32.35 mW at line rate) and 1.4 (27.48 mW) are
+superseded: `make signoff` rebuilds their layouts and checks their digests
+but no longer judges them.
 
 The SRAM gates' saving is what the kit's SRAM view charges: it draws
 1.345 pJ on every edge of an SRAM's clock whether the SRAM is selected or
@@ -48,35 +47,73 @@ charges less for a deselected edge gains less.
 | `smd_slice` (`signoff/smd_slice.toml`) | The frozen design: synthesis to the ECO stage, whose DEF and GDS are release 1.0's layout | The specification's limits, the outline | Floorplan, scan shift, four-state run, rebuilt release digests |
 | `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout (release 1.1, the hand-off before releases 1.3 and 1.4), as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
 | `smd_slice_1g2` (`signoff/smd_slice_1g2.toml`) | The 1.2 GHz grade: the same RTL laid out again for `clk_core` at 833 ps, in `build/grade` | Its own limits at 833 ps (the same budgets, uncertainty and outline, 7.2 G rings/s), pins and supplies equal to release 1.1's | `grade-check-floorplan`, `grade-check-layout`, `grade-check-pins`, `grade-scan-sim`, `grade-check-views` (with release 1.1's LEF as reference), `grade-top-trial`, the grade's crossbar and hold reports |
-| `smd_slice_lp` (`signoff/smd_slice_lp.toml`) | Release 1.4: the SRAM and register clock gates, laid out again at 909 ps on release 1.1's die in `build/lp`, against the doubly patched copy of the RTL (`eco/sram_clock_gate.patch`, then `eco/register_clock_gate.patch`) and its synthesis | The limits of `smd_slice`, locked under its name, and power at line rate at most 27.0 mW | `lp-check-floorplan`, `lp-check-layout` (keep-out on M1 to M7), `lp-check-pins`, `lp-scan-sim`, `lp-xcheck`, `lp-check-views` (the LEF equal to release 1.1's), `lp-top-trial`, the crossbar, hold, SRAM path and gate enable reports |
+| `smd_slice_lp` (`signoff/smd_slice_lp.toml`) | Release 1.5: release 1.4's SRAM and register clock gates and netlist, laid out again at 909 ps on release 1.1's die with power priced, in `build/pd` (`flow_pd/`), against the doubly patched copy of the RTL (`eco/sram_clock_gate.patch`, then `eco/register_clock_gate.patch`) and its synthesis | The limits of `smd_slice`, locked under its name, and power at line rate at most 27.0 mW | `lp-check-floorplan`, `lp-check-layout` (keep-out on M1 to M7), `lp-check-pins`, `lp-scan-sim`, `lp-xcheck`, `lp-check-views` (the LEF equal to release 1.1's), `lp-top-trial`, the crossbar, hold, SRAM path and gate enable reports, and `power-test-compare` (the power test against release 1.4's line rate) |
 | `smd_slice_power` (`signoff/smd_slice_power.toml`), run by hand | Release 1.3: the SRAM clock gates as an ECO on the window stage's layout, in `build/power`, against the patched copy of the RTL (`eco/sram_clock_gate.patch`) and its synthesis | The same limits, locked under its name, power at most 27.0 mW, and a frozen table: ports, outline, pins, pin order and placement kept, no wire or via on V0, V7 to V9, M8 or M9; no cell moved, removed or resized, at most 32 added, at most 96 nets rerouted | `power-check-layout`, `power-scan-sim`, `power-xcheck`, `power-check-views` (the LEF equal to release 1.1's), `power-top-trial`, the crossbar and hold reports, the SRAM path report |
 
 All five include `signoff/smd_slice.common.toml`, which holds the port
 budgets, scan, crossings and outline goals, and give their own modes and
 SDC. Every locked limits file takes power and the static drop over the
 steady window of dense frames of the testbench's `workload` run, so power
-is power at line rate. `make signoff` builds the four layouts once, checks
+is power at line rate. `make signoff` builds the five layouts once, checks
 that the rebuilt ECO-stage and final DEF and GDS equal releases 1.0's and
 1.1's, the grade's final ones release 1.2's, the power ECO's final ones
-release 1.3's and, since release 1.4, the register-gated layout's final
-ones release 1.4's (`make check-releases`, digests in
-`signoff/released_layouts.txt`), runs the own checks of releases 1.1, 1.2
-and 1.4 and the configurations `smd_slice`, `smd_slice_window`,
-`smd_slice_1g2` and `smd_slice_lp`, then the reports on the parasitics of
-the window stage, the grade and the register-gated layout. Release 1.3 is
-superseded by release 1.4: its layout is rebuilt and held to its digests,
-but `smd_slice_power`, which fails its power goal at line rate, is left
-for a run by hand (`signoff run signoff/smd_slice_power.toml`), with its
-miss in `tb/pending`.
+release 1.3's and the register-gated layout's final ones release 1.4's
+(`make check-releases`, digests in `signoff/released_layouts.txt`), runs
+the own checks of releases 1.1, 1.2 and 1.5 and the configurations
+`smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then
+the reports on the parasitics of the window stage, the grade and the
+power-driven layout. Releases 1.3 and 1.4 are superseded: their layouts
+are rebuilt and held to their digests but not judged again.
+`smd_slice_power`, which fails its power goal at line rate, is left for a
+run by hand (`signoff run signoff/smd_slice_power.toml`), with its miss in
+`tb/pending`, and release 1.4's own checks run by hand with
+`LP_CHECKED=lp`.
 
 ## Targets and results
 
-### The 1.1 GHz grade with gated register clocks, release 1.4
+### The 1.1 GHz grade laid out for power, release 1.5
 
 Figures come from the `smd_slice_lp` run of the whole sign-off run
-`signoff_1_4` (`runs/signoff_1_4.rst`) and the reports after it, unless
+`signoff_1_5` (`runs/signoff_1_5.rst`) and the reports after it, unless
 the row names another run. Power is at line rate, at TT. Figures through
 the SRAMs are estimates, as below.
+
+| Target | Required | Result | Run |
+|---|---|---|---|
+| Power at line rate | at most 27.0 mW at 1.1 GHz | 26.84 mW (SRAMs 18.17, registers 3.74, clock gates and tree 2.14, other logic 2.79); 27.48 mW in release 1.4, 39.02 mW in release 1.1 | `signoff_1_5`, `lp_power_driven` |
+| Clock `clk_core` | 909 ps, setup at SS, at least +25 ps kept in both modes | +36.4 ps | `signoff_1_5` |
+| Hold | SS and FF, at least +6 ps register to register at FF | +10.1 ps at FF, register to register | `make lp-hold-report` after `signoff_1_5` |
+| Hold at ports, no driver | every input passes at FF | +9.9 ps (`pwdata[25]`) | `make lp-hold-report` after `signoff_1_5` |
+| Hold at the SRAM inputs | met at FF | +20.9 ps worst (bank 1 `wd_in[31]`) | `make lp-sram-paths` after `signoff_1_5` |
+| Gate enables | every gate met at SS and FF, and reported | 158 gates, `ENA` setup +103.5 ps worst at SS, hold +38.8 ps worst at FF | `make lp-gate-enables` after `signoff_1_5` |
+| Slew at register and SRAM clock pins | within sign-off's limits | clock slew 29.2 ps; SRAM `clk` 43.0 to 43.4 ps at SS | `clocks` and `electrical` in `signoff_1_5`, `make lp-sram-paths` |
+| Throughput, latency | 6.6 G rings/s, 36 cycles | 6.6007 rings/ns, 34 cycles, on the doubly patched RTL | bench in `signoff_1_5` |
+| Die, SRAMs, pins, grid, keep-out | release 1.1's | LEF equal to release 1.1's byte for byte; 204 signal pins equal | `make lp-check-views`, `make lp-check-pins` |
+| Keep-out | empty on M1 to M7 | no cell, no wire or via on M1 to M7 | `make lp-check-layout` |
+| Global-route overflow | 0 | 0 (19.0% of tracks), after the full route and after hold repair | `make lp-check-layout`, global route stage |
+| Static IR drop | at most 3% per rail | 0.55% worst rail | `signoff_1_5` |
+| SLVT share | at most 25% of cells | 1.7% of 33,136 | `make lp-check-layout` |
+| DRC, LVS | clean | 0 markers, pass | `signoff_1_5` |
+| Power test | within 15% of release 1.4's line rate on SRAMs, gates and gated registers, 30% elsewhere | 18 of 18 groups within; SRAMs -10.6% | `make power-test-compare` |
+| Crossbar | wire length, worst slack | read data 46,182 um, +309.6 ps; address 22,180 um, +167.1 ps | `make lp-crossbar-report` after `signoff_1_5` |
+| Scan, four-state run | every chain shifts, every gate's enable known after reset | 9 chains shift clean, 150 of 8,605 hops from one gate's flops to another's; pass | `make lp-scan-sim`, `make lp-xcheck` |
+| Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings, 8 of 8 monitor nets from M8 | `make lp-top-trial` in `signoff_1_5` |
+
+![Routed layout of release 1.5](doc/images/routed_lp.png)
+
+The routed layout of release 1.5 (`make lp-routed-image`, the layout of run
+`signoff_1_5`), and its 158 clock gates with the flops that each clocks,
+coloured by group (`make lp-gate-image`):
+
+![Clock gates of release 1.5](doc/images/clock_gates_lp.png)
+
+### The 1.1 GHz grade with gated register clocks, release 1.4
+
+Release 1.5 supersedes this layout; it is still rebuilt and held to its
+digests. Figures come from the `smd_slice_lp` run of the whole sign-off
+run `signoff_1_4` (`runs/signoff_1_4.rst`) and the reports after it,
+unless the row names another run. Power is at line rate, at TT. Figures
+through the SRAMs are estimates, as below.
 
 | Target | Required | Result | Run |
 |---|---|---|---|
@@ -97,14 +134,6 @@ the SRAMs are estimates, as below.
 | Crossbar | wire length, worst slack | read data 45,169 um, +371.5 ps; address 20,478 um, +175.8 ps | `make lp-crossbar-report` after `signoff_1_4` |
 | Scan, four-state run | every chain shifts, every new gate's enable known after reset | 9 chains shift clean; pass, with the gates' enable assertions on | `make lp-scan-sim`, `make lp-xcheck` |
 | Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 418 of 418 strap crossings, 8 of 8 monitor nets from M8 | `make lp-top-trial` in `signoff_1_4` |
-
-![Routed layout of release 1.4](doc/images/routed_lp.png)
-
-The routed layout of release 1.4 (`make lp-routed-image`), and its 158
-clock gates with the flops that each clocks, coloured by group (`make
-lp-gate-image`):
-
-![Clock gates of release 1.4](doc/images/clock_gates_lp.png)
 
 ### The 1.1 GHz grade with gated SRAM clocks, release 1.3
 
@@ -277,27 +306,55 @@ The routed layout of the grade (`make grade-routed-image`, run
   deselected gains less. Before release 1.4 the power figures were the
   mean over the whole `workload` run, two thirds of which is reset and
   table loading (18.3 mW saved there, `power_baseline`).
-- Release 1.4 misses its power goal: 27.48 mW at line rate against at most
-  27.0 mW (`smd_slice_lp:goals:power_mw` in `tb/pending`, run
-  `lp_attempt3_halo`). Five attempts gave 27.33 to 27.70 mW
-  (`runs/lp_layout.rst`). The SRAMs' 18.18 mW is the floor, and the gated
-  clock tree (929 buffers, 2.30 mW) and the data paths' repair buffers
-  (1.57 mW, 0.46 mW of it on the banks' read data broadcast to every lane)
-  hold most of the rest. The tree's buffer count moved between 734 and 929
-  with the placement alone, about 0.15 mW.
+- Release 1.5 meets its power goal by 0.16 mW (26.84 mW against 27.0 mW),
+  about what the clock tree's placement alone moved between layouts of
+  release 1.4 (0.15 mW). Each attempt was judged on one layout, so the
+  spread between placements of the same flow was not measured
+  (`runs/lp_power_driven.rst`).
+- Release 1.4, superseded, missed the same goal: 27.48 mW at line rate
+  after five attempts (`runs/lp_layout.rst`).
+- Release 1.5's power test is a stimulus of its own, 2,048 cycles long,
+  because the layout tool prices no start state. The tables are not loaded
+  in it, so the SRAMs' read data is not representative; on release 1.4's
+  layout it reads the SRAMs 10.6% and the banks' registers 19.8% under the
+  line rate, within the comparison's tolerances of 15% and 30%. The tool
+  prices glitches and sign-off does not; pricing was kept where the routed
+  pairs gained at sign-off (0.11 mW with every stage priced), and the
+  repairs priced on an unpriced placement cost 0.12 mW.
+- Release 1.5's half-density box north-east of the keep-out
+  (`flow_pd/settings.tcl`) is placed where this netlist's global routes
+  overflowed; another netlist may crowd elsewhere, and the global route
+  stage then stops.
+- The recovery stage tries `repair_timing -recover_power` again with the
+  aim 2 ps higher each time that the layout tool takes the whole recovery
+  back, up to 8 times. If every try is taken back, the layout keeps its
+  slack and its power, and the stage does not fail.
+- The flow's extraction reads setup 5 to 8 ps worse than sign-off's, so
+  the 25 ps that the last ECO keeps on the flow's figures became +36.4 ps
+  at sign-off.
+- Release 1.5's layout sizes the register gates from the RTL's ICGx1 to
+  ICGx4, so its netlist differs from synthesis in those cells; equivalence
+  passes in `signoff_1_5`.
+- Release 1.5's static drop is 0.55%, against 0.32% in release 1.4, still
+  under a fifth of the 3% limit; the cause of the rise was not analysed.
 - Release 1.3 draws 32.35 mW at line rate against its goal of 27.0 mW
   (`smd_slice_power:goals:power_mw` in `tb/pending`, run
   `line_smd_slice_power`). Its layout is frozen, so `make signoff` no
   longer judges it; it is rebuilt and held to its digests.
-- Release 1.4 keeps +7.9 ps of hold at FF register to register, 1.9 ps
-  beyond the 6 ps held for flat timing at the top. Its floorplan check
-  reports the synthesized share of the fixed die (43.4%) without holding
-  it to the release's 46%, because the die is release 1.1's.
-- Release 1.4's clock tree script (`flow_lp/cts.tcl`) repeats the release's,
-  which is frozen, with the SRAMs' gates hung beside their leaves, and its
-  global placement script repeats the release's command with a ring of
-  40% density round the keep-out, which is taken out before legalization.
-  The make includes repeat the grade's pattern.
+- Release 1.4 kept +7.9 ps of hold at FF register to register, 1.9 ps
+  beyond the 6 ps held for flat timing at the top; release 1.5 keeps
+  +10.1 ps. Their floorplan check reports the synthesized share of the
+  fixed die (43.4%) without holding it to the release's 46%, because the
+  die is release 1.1's.
+- The clock tree scripts of releases 1.4 and 1.5 (`flow_lp/cts.tcl`,
+  `flow_pd/cts.tcl`) repeat the release's, which is frozen, with the SRAMs'
+  gates hung on the register tree, and their global placement scripts
+  repeat the release's command with a ring of 40% density round the
+  keep-out, taken out before legalization. Release 1.5's scan stitch,
+  repair, global route, hold ECO and ECO scripts repeat release 1.0's,
+  which are frozen, with the pricing call, the gate order of the chains,
+  the overflow stop and the kept setup margin added. The make includes
+  repeat the grade's pattern.
 - In release 1.3 a second mutant survives, drawn in the lines that the
   patch gives their own text (`smd_bank.sv:51` of the patched copy):
   `table_write` stuck at 1 in bank 7's write enable, which makes a table
@@ -321,8 +378,8 @@ The routed layout of the grade (`make grade-routed-image`, run
 - The four-state run's testbench prints its pass line even when an
   assertion in the RTL fails; the run fails then on the simulator's exit
   code alone.
-- In release 1.4, beside the known table-port mutant, three mutants
-  survive (`signoff_1_4`). `lane_read_hit` stuck at 1 for one lane and bank
+- In releases 1.4 and 1.5, whose RTL is the same, beside the known
+  table-port mutant, three mutants survive (`signoff_1_4`, `signoff_1_5`). `lane_read_hit` stuck at 1 for one lane and bank
   opens that lane's read and accumulator gates on every cycle, which
   changes no output, as any gate enable stuck at 1. `~|request_bank` stuck
   at 1 in a lane's `advance` is masked by the request gate, which opens
@@ -338,6 +395,41 @@ The routed layout of the grade (`make grade-routed-image`, run
   of `smd_slice_power`).
 
 ## Release
+
+### Release 1.5
+
+Release 1.5 closes the 1.1 GHz grade's power at line rate at 26.84 mW,
+under its goal of 27.0 mW, without changing the RTL. It lays release 1.4's
+doubly patched netlist (`build/lp/synth`) out again on the same die, SRAM
+places, pin plan, grid and keep-out, in a flow folder of its own
+(`flow_pd/`, `build/pd`), while `flow/` and `flow_lp/` stay as they were.
+Global placement and every stage that repairs price a power test of the
+ports (`scripts/power_test_vcd.py`: reset, the bound and the run bit over
+APB, then dense frames every 4 cycles), which is first held group by group
+to release 1.4's line rate (`make power-test-compare`). The scan chains
+visit one clock gate's flops after another's, nets are buffered for slew
+and timing but not for length, the SRAM gates hang one level above the
+nearest register leaf, the register gates are sized to ICGx4 so that they
+drive their groups, and a recovery stage spends the setup slack above a
+kept 25 ps on power before the hold ECO. Four attempts, each judged on a
+routed layout by group, and the same stages with pricing off, are in
+`runs/lp_power_driven.rst`.
+
+The whole run `signoff_1_5` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `80800a5`, `runs/signoff_1_5.rst`, 82 minutes 8 seconds)
+gave SIGNOFF PASS for all four configurations and rebuilt releases 1.0 to
+1.4 byte for byte.
+
+Release 1.4 is commit `95f06cd`. To build it, check out that commit and
+run `make signoff`, or `make lp-layout lp-views` for its layout and views
+alone. In this tree the same targets still build it, since nothing of its
+layout changed, and `make check-releases` holds its final DEF and GDS to
+release 1.4's digests; `make lp-own-checks LP_CHECKED=lp` runs its own
+checks. Release 1.3 is commit `531d93f`. To build it, check out that
+commit and run `make signoff`, or `make power-layout power-views`; in this
+tree the same targets still build it, `make check-releases` holds it to
+its digests, and `signoff run signoff/smd_slice_power.toml` judges it by
+hand.
 
 ### Release 1.4
 
@@ -529,7 +621,7 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of the RTL, of the patched copy of release 1.3 and of the doubly patched copy of release 1.4, with the four-state run of each copy, and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | The four layouts and the views of releases 1.1, 1.2 and 1.4, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path and gate enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | The five layouts and the views of releases 1.1, 1.2 and 1.5, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path and gate enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
 | `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, the power ECO's against release 1.3's, and the register-gated layout's against release 1.4's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
@@ -540,9 +632,11 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make power-own-checks` | Release 1.3's own checks: layout and keep-out, scan shift, the four-state run on the patched RTL, views against its layout and against release 1.1's LEF, top trial |
 | `make power-sram-paths` | After a run of `smd_slice_power` by hand: hold at every SRAM input, SRAM clock to read register, the gates' enables and the SRAM clock slews, before and after the gates |
 | `make lp-layout` / `make lp-views` | Release 1.4: the register-gated layout to GDS in `build/lp/final/`, and its views in `build/lp/views/` |
-| `make lp-own-checks` | Release 1.4's own checks: floorplan, layout with the keep-out on M1 to M7, pins against release 1.1, scan shift, the four-state run on the doubly patched RTL, views against its layout and against release 1.1's LEF, top trial |
+| `make pd-layout` / `make pd-views` | Release 1.5: the power-driven layout to GDS in `build/pd/final/`, and its views in `build/pd/views/` (`PD_PRICING=0` with another `PD_BUILD_DIR` builds the same stages unpriced) |
+| `make power-test` / `make power-test-compare` | The power test's port VCD, and its power on release 1.4's layout against release 1.4's line rate, group by group (`make power-test-profile POWER_PROFILE_LAYOUT=... POWER_TEST_PROFILE=...` plays it on another layout) |
+| `make lp-own-checks` | The register-gated configuration's own checks, on release 1.5's layout (`LP_CHECKED=lp` for release 1.4's): floorplan, layout with the keep-out on M1 to M7, pins against release 1.1, scan shift, the four-state run on the doubly patched RTL, views against its layout and against release 1.1's LEF, top trial |
 | `make lp-signoff-reports` | After a whole run: crossbar, hold, SRAM paths and every gate's enable slack at SS and FF on `smd_slice_lp`'s parasitics |
-| `make lp-gate-image` / `make lp-routed-image` | The pictures of release 1.4's clock gates and of its routed layout in `doc/images/` |
+| `make lp-gate-image` / `make lp-routed-image` | The pictures of release 1.5's clock gates and of its routed layout in `doc/images/` |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
 | `make model-test` / `make model-search` | Reference model tests and the lane occupancy search |
 | `make units-image` | The picture of the placed cells by unit in `doc/images/` |
@@ -555,3 +649,4 @@ Make `build/` a link to a folder outside the checkout, for example
 - `doc/design_review.rst`: the review table of the plan
 - `runs/runs.rst`: every run that decided something
 - `runs/power_line_rate.rst` and `runs/lp_layout.rst`: power at line rate of every release, and the attempts of release 1.4
+- `runs/lp_power_driven.rst`: release 1.4's layout broken down further, the power test, and the attempts of release 1.5
