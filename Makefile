@@ -39,7 +39,7 @@ own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
 # Rebuilt layouts of the releases, by digest
 check-releases:
 	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB) --folder power=$(PB) \
-		--folder lp=$(LB)
+		--folder lp=$(LB) --folder pd=$(PDB)
 
 signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-layout lp-synth lp-layout pd-layout \
 		pd-views

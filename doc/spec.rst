@@ -719,9 +719,9 @@ after it, on the parasitics of the window stage's configuration:
 Target                Checks
 ====================  ==============================================================
 ``check-releases``    The rebuilt DEF and GDS of the ECO stage, of the window stage, of
-                      the grade's final layout, of the power ECO's and of the
-                      register-gated layout's against the digests of releases 1.0
-                      to 1.4
+                      the grade's final layout, of the power ECO's, of the
+                      register-gated layout's and of the power-driven layout's
+                      against the digests of releases 1.0 to 1.5
 ``check-floorplan``   Utilization of the outline, aspect, keep-out clear of cells
                       and of M1 to M5, pin edges, SRAM orientation, the 9 scan
                       chains (none ends on a synchronizer's first stage), routing

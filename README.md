@@ -623,7 +623,7 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
 | `make signoff` | The five layouts and the views of releases 1.1, 1.2 and 1.5, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path and gate enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
-| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, the power ECO's against release 1.3's, and the register-gated layout's against release 1.4's |
+| `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, the power ECO's against release 1.3's, the register-gated layout's against release 1.4's, and the power-driven layout's against release 1.5's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
 | `make release-1.0-views` | Release 1.0's views, built from its commit |
 | `make grade-layout` / `make grade-views` | The 1.2 GHz grade to GDS in `build/grade/final/`, and its views in `build/grade/views/` |
