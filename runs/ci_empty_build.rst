@@ -121,3 +121,10 @@ The register-gated layout and its sign-off run only in ``make signoff``.
 
 The same command on a clean clone of ``1c7525f``, after release 1.4 and
 the change to ``check-releases``, passed in 11 minutes 23 seconds.
+
+Release 1.5 changes no step of CI: the power-driven layout, its power test
+and its sign-off run only in ``make signoff``. The command on a clean
+clone of ``1ddc5ad``, with the same environment and a new build folder,
+passed in 10 minutes 25 seconds, and on a clean clone of ``ec31d47``, with
+``check-releases`` holding release 1.5's layout and while the release run
+shared the machine, in 12 minutes 37 seconds.
