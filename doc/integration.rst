@@ -570,6 +570,9 @@ sign-off run ``signoff_1_5`` and the hold and SRAM path reports after it.
 Its setup slack is lower than release 1.4's by design: a stage of the
 layout spends the slack above a kept 25 ps on smaller cells
 (``runs/lp_power_driven.rst``).
+The release run ``release_1_5``, ``make signoff`` with the release bars
+from a clean clone of the release commit, repeated them and gave the same
+final DEF and GDS (``runs/release_1_5.rst``).
 
 For a top at 1.1 GHz, take ``build/pd/views`` in place of ``build/lp/views``.
 The 1.2 GHz grade is not changed by release 1.5, and its views stay in

@@ -58,6 +58,7 @@ Run                    Netlist                         Stage reached       WNS (
 `lp_power_driven`_     RTL 4, priced, attempt 4        sign-off, timing    +36.4     0         +10.1      0         --     --
 `lp_power_driven`_     RTL 4, unpriced, attempt 4      sign-off, timing    +39.5     0         +9.0       0         --     --
 `signoff_1_5`_         RTL 4, power-driven             sign-off, whole     +36.4     0         +10.1      0         0      --
+`release_1_5`_         RTL 4, power-driven             sign-off, release   +36.4     0         +10.1      0         0      --
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -194,3 +195,8 @@ clone, whose row of the power-driven layout is given here; the other
 three repeated their figures.
 
 .. _signoff_1_5: signoff_1_5.rst
+
+``release_1_5`` is its release commit judged with the release bars, which
+all four configurations passed.
+
+.. _release_1_5: release_1_5.rst

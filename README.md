@@ -35,6 +35,12 @@ rebuilt releases 1.0 to 1.4 byte for byte. Releases 1.3
 superseded: `make signoff` rebuilds their layouts and checks their digests
 but no longer judges them.
 
+Release 1.5 is commit `2b88438`, which records that run. A second
+`make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of it
+passed the release bars for all four configurations, `smd_slice_lp`'s
+power goal included, with the same figures (run `release_1_5`,
+`runs/release_1_5.rst`, 92 minutes 20 seconds).
+
 The SRAM gates' saving is what the kit's SRAM view charges: it draws
 1.345 pJ on every edge of an SRAM's clock whether the SRAM is selected or
 not, so an edge that the gate stops saves all of it. A macro whose view
@@ -419,6 +425,18 @@ The whole run `signoff_1_5` (`make signoff SIGNOFF_ARGS=--record` from a
 clean clone of `80800a5`, `runs/signoff_1_5.rst`, 82 minutes 8 seconds)
 gave SIGNOFF PASS for all four configurations and rebuilt releases 1.0 to
 1.4 byte for byte.
+Release 1.5 is commit `2b88438`, which records that run. A second
+`make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of it
+gave SIGNOFF PASS with the release bars for `smd_slice`,
+`smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp` (30, 31, 30 and 30
+passed, record 19 of 19 each, and the broken scan chains planted only at a
+release caught), with the power-driven layout's figures and final DEF and
+GDS equal to the record's, in 92 minutes 20 seconds (run `release_1_5`,
+`runs/release_1_5.rst`). After the release, `make check-releases` holds
+the power-driven layout's final DEF and GDS to release 1.5's digests
+(`ec31d47`). It passed on the release run's build (12 files equal the
+releases'), and its fault was caught (run `faults_15`), but no whole run
+has been made since.
 
 Release 1.4 is commit `95f06cd`. To build it, check out that commit and
 run `make signoff`, or `make lp-layout lp-views` for its layout and views
