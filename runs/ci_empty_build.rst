@@ -128,3 +128,6 @@ clone of ``1ddc5ad``, with the same environment and a new build folder,
 passed in 10 minutes 25 seconds, and on a clean clone of ``ec31d47``, with
 ``check-releases`` holding release 1.5's layout and while the release run
 shared the machine, in 12 minutes 37 seconds.
+After the release run of 1.5, the command on a clean clone of
+``b39205c``, with the same environment and a new build folder, passed in
+11 minutes 32 seconds.
