@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/flow.mk
 -include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
-include scripts/views.mk scripts/sram_paths.mk scripts/gate_enables.mk
+include scripts/views.mk scripts/sram_paths.mk scripts/gate_enables.mk scripts/scan_enable.mk
 include eco/rtl.mk eco/lp_rtl.mk
 
 # Sign-off of the function checks, in a folder of its own
