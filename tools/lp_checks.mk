@@ -35,7 +35,8 @@ LP_REPORT_ENV = $(CHECK_ENV) REPORT_FLOW=$(CHECK_FLOW)
 LP_KEEPOUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
 
 .PHONY: lp-check-floorplan lp-check-layout lp-check-pins lp-scan-sim lp-check-views lp-top-trial \
-	lp-crossbar-report lp-hold-report lp-sram-paths lp-gate-enables lp-own-checks lp-signoff-reports \
+	lp-crossbar-report lp-hold-report lp-sram-paths lp-gate-enables lp-scan-enable lp-scan-enable-fault \
+	lp-own-checks lp-signoff-reports \
 	lp-routed-image lp-gate-image
 
 # Floorplan and scan of the placed layout
@@ -129,12 +130,22 @@ lp-gate-enables: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory gate-enables GATE_ENABLES_DEF=$(CHECK_FINAL).def GATE_ENABLES_RUN=$(LP_SIGNOFF_RUN) \
 		GATE_ENABLES_OUT=$(LP_CHECKS_DIR)/gate_enables GATE_ENABLES_FLOW=$(CHECK_FLOW)
 
+# Scan enable to every SE pin at the shift period, and the same report at a
+# period that it cannot meet
+LP_SCAN_ENABLE_ARGS = SCAN_ENABLE_DEF=$(CHECK_FINAL).def SCAN_ENABLE_RUN=$(LP_SIGNOFF_RUN) \
+	SCAN_ENABLE_OUT=$(LP_CHECKS_DIR)/scan_enable SCAN_ENABLE_FLOW=$(CHECK_FLOW)
+lp-scan-enable: $(CHECK_FINAL).gds
+	$(MAKE) --no-print-directory scan-enable $(LP_SCAN_ENABLE_ARGS)
+
+lp-scan-enable-fault: $(CHECK_FINAL).gds
+	$(MAKE) --no-print-directory scan-enable-fault $(LP_SCAN_ENABLE_ARGS)
+
 # Every own check of the layout
 lp-own-checks: lp-check-floorplan lp-check-layout lp-check-pins lp-scan-sim lp-xcheck lp-check-views lp-top-trial
 	@echo "lp-own-checks: every check passed"
 
 # The reports on the parasitics of the layout's sign-off run
-lp-signoff-reports: lp-crossbar-report lp-hold-report lp-sram-paths lp-gate-enables
+lp-signoff-reports: lp-crossbar-report lp-hold-report lp-sram-paths lp-gate-enables lp-scan-enable lp-scan-enable-fault
 	@echo "lp-signoff-reports: every report written"
 
 # Pictures of the routed layout and of its clock gates
