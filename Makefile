@@ -19,7 +19,8 @@ signoff-function:
 
 # Continuous integration: model, function checks, flow through placement
 .PHONY: ci signoff-function
-ci: model-test signoff-function ci-flow power-xcheck power-function lp-xcheck lp-function
+ci: model-test signoff-function ci-flow xcheck xcheck-faults power-xcheck power-function lp-xcheck lp-xcheck-fault-assertion \
+		lp-function
 	@echo "ci: every step passed"
 
 # Whole sign-off: every layout, the project's own checks, the command on the
@@ -33,7 +34,7 @@ SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
 SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2 smd_slice_lp
 .PHONY: signoff own-checks signoff-reports check-releases
-own-checks: check-floorplan check-layout scan-sim xcheck check-views top-trial
+own-checks: check-floorplan check-layout scan-sim xcheck xcheck-faults check-views top-trial
 	@echo "own-checks: every check passed"
 
 # Rebuilt layouts of the releases, by digest
