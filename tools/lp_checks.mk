@@ -141,7 +141,8 @@ lp-scan-enable-fault: $(CHECK_FINAL).gds
 	$(MAKE) --no-print-directory scan-enable-fault $(LP_SCAN_ENABLE_ARGS)
 
 # Every own check of the layout
-lp-own-checks: lp-check-floorplan lp-check-layout lp-check-pins lp-scan-sim lp-xcheck lp-check-views lp-top-trial
+lp-own-checks: lp-check-floorplan lp-check-layout lp-check-pins lp-scan-sim lp-xcheck lp-xcheck-fault-assertion \
+	lp-check-views lp-top-trial
 	@echo "lp-own-checks: every check passed"
 
 # The reports on the parasitics of the layout's sign-off run
