@@ -410,6 +410,103 @@ synchronizer's first stage, so that stage never drives a port. In the RTL
 the scan ports stand without function and the outputs are tied low, so that
 the LEF and the RTL agree.
 
+Gate activity
+~~~~~~~~~~~~~
+
+The power of releases 1.4 and 1.5 rests on every clock gate opening only on
+the edges on which its group loads. No port shows an extra opening, and
+sign-off's bench may not reach inside the design. You therefore check the
+gates with ``make gate-activity``, which simulates the doubly patched RTL
+with a monitor bound into ``smd_slice``. For each of the 158 gates the
+monitor counts the edges of the gate's own clock on which the gate opens
+while its group loads nothing. Two stimuli are played. The power test
+applies both resets, writes ``BOUND`` to 23 and sets ``CTRL.run`` over APB,
+then presents dense frames every 4 cycles, 2,048 cycles of ``clk_core`` in
+all. The testbench's ``workload`` run also loads the tables over APB. The
+testbench is compiled unchanged, and the monitor is bound into its ``dut``.
+
+A group loads on an edge when the RTL gives one of its registers a new value
+to hold. This is judged by the RTL's conditions, not by a change of value:
+
+* the core reset, for a group with reset registers behind its gate;
+* the condition of the register's ``if``, where the RTL before gating has
+  one (``accept``, ``load``, ``advance``, ``write[l]``);
+* for registers that the RTL before gating loaded on every edge, the valid
+  bit of the data that they take (``frame_valid``, ``sum_valid``,
+  ``in_valid``, a grant of the bank, ``address_valid``, ``sram_valid``);
+* for an SRAM, its own ``chip_enable``.
+
+The lane's own registers (``busy``, ``retire``, ``read_taken``) are assigned
+on every edge but hold zero while the lane is idle, so the lane loads from
+dispatch until its result is written, and in reset. The reorder buffer's
+output register loads on a read and on the edge after one, which returns
+the index to zero as the interface requires. The table port loads in reset,
+on a start, on every step of the handshake and when the acknowledge returns
+to zero. The bank read register also loads in the table port's
+``STEP_WAIT`` of a table read from its bank, when it takes the word for the
+read-back. The lane's read and accumulator conditions are taken from the
+banks' ``read_select`` outputs (``bank_select``) and not from ``read_hit``,
+so that a fault in the read marker shows.
+
+Counting starts on the edge after the first one with the synchronized core
+reset low, because no register is known before it. An opening whose load
+condition is unknown counts as one that loads nothing. The lane's inner
+gates are counted on the lane's gated clock, the only clock that they see.
+
+Every figure is zero, because no gate opens early by design. Each enable
+equals its group's load condition or implies it, and the lane's request
+gate stays shut on an advance that would load the same values. The gates
+that carry the core reset open on every edge of a reset, but each of their
+groups holds reset registers, so each of those edges is a load.
+
+==============  ==============================  ========================  ==============================  =======
+Group           Gates                           Enable                    Load condition                  Allowed
+==============  ==============================  ========================  ==============================  =======
+sram            ``u_bank.u_sram_clock_gate``    ``address_valid |         the SRAM's ``chip_enable``      0
+                (8)                             table_enable``
+bank_request    ``u_bank.u_request_gate`` (8)   ``request_valid``         a grant of the bank,            0
+                                                                          ``|grant[b]``
+bank_tag        ``u_bank.u_tag_gate`` (8)       ``address_valid``         ``address_valid``               0
+bank_read       ``u_bank.u_read_gate`` (8)      ``sram_read_last``        ``sram_valid``, or              0
+                                                                          ``STEP_WAIT`` of a table read
+                                                                          from the bank
+lane            ``u_lane.u_clock_gate`` (20)    ``busy | load | ~rst_n``  ``busy | load | ~rst_n``        0
+lane_offsets    ``u_lane.u_offsets_gate`` (20)  ``load``                  ``load``                        0
+lane_request    ``u_lane.u_request_gate`` (20)  ``request_load |          ``load | advance | ~rst_n``     0
+                                                ~rst_n``
+lane_read       ``u_lane.u_read_gate`` (20)     ``read_hit``              ``bank_select[b][l]`` of any    0
+                                                                          bank
+lane_sum        ``u_lane.u_sum_gate`` (20)      ``load | read_taken``     ``load``, or                    0
+                                                                          ``bank_select[b][l]`` of any
+                                                                          bank on the edge before
+rob_entry       ``u_rob.u_entry_gate`` (20)     ``write[l]``              the lane's ``result_valid``     0
+rob_output      ``u_rob.u_output_gate`` (1)     ``read | idx_valid |      ``read | idx_valid | ~rst_n``   0
+                                                ~rst_n``
+input_frame     ``u_input.u_frame_gate`` (1)    ``accept``                ``accept``                      0
+input_sum       ``u_input.u_sum_gate`` (1)      ``frame_valid``           ``frame_valid``                 0
+input_out       ``u_input.u_out_gate`` (1)      ``sum_valid``             ``sum_valid``                   0
+dispatch_frame  ``u_dispatch.u_frame_gate``     ``in_valid``              ``in_valid``                    0
+                (1)
+table_port      ``u_table_port.u_clock_gate``   ``(request_seen ^ ack) |  ``start``, ``step !=            0
+                (1)                             (step != STEP_IDLE) |     STEP_IDLE``, ``ack &
+                                                ~rst_n``                  ~request_seen`` or ``~rst_n``
+==============  ==============================  ========================  ==============================  =======
+
+The figures are kept in the check's group table
+(``tests/gate_activity/gate_groups.tsv``). The table above is written from
+it by ``gate_activity.py table``, and the check fails when the two differ,
+so you change a figure in the group table and then print the table again.
+The check also fails on a gate of the table that the design does not
+contain, on an ``smd_clock_gate`` instance that is in no group, on a missing
+or unreadable count line, on a gate that opens in neither run, on a
+simulator exit other than 0, and on a run that stops before its end (the
+power test's last change, or ``BENCH PASS``).
+
+``make gate-activity-fault`` sticks ``lane_read_hit`` at 1 for lane 3 and
+bank 5 in a copy of the RTL and runs the check with the RTL's assertions
+off, as the mutants check runs. The check must then fail on lane 3's read
+gate in both runs.
+
 Timing budgets
 --------------
 
