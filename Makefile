@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/flow.mk
 -include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
 include scripts/views.mk scripts/sram_paths.mk scripts/gate_enables.mk scripts/scan_enable.mk
-include eco/rtl.mk eco/lp_rtl.mk
+include eco/rtl.mk eco/lp_rtl.mk tools/gate_activity.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4
@@ -20,7 +20,7 @@ signoff-function:
 # Continuous integration: model, function checks, flow through placement
 .PHONY: ci signoff-function
 ci: model-test signoff-function ci-flow xcheck xcheck-faults power-xcheck power-function lp-xcheck lp-xcheck-fault-assertion \
-		lp-function
+		gate-activity gate-activity-fault lp-function
 	@echo "ci: every step passed"
 
 # Whole sign-off: every layout, the project's own checks, the command on the
