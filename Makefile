@@ -20,7 +20,7 @@ signoff-function:
 # Continuous integration: model, function checks, flow through placement
 .PHONY: ci signoff-function
 ci: model-test signoff-function ci-flow xcheck xcheck-faults power-xcheck power-function lp-xcheck lp-xcheck-fault-assertion \
-		gate-activity gate-activity-fault lp-function
+		gate-activity gate-activity-fault gate-activity-open lp-function
 	@echo "ci: every step passed"
 
 # Whole sign-off: every layout, the project's own checks, the command on the
