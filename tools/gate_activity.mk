@@ -60,3 +60,28 @@ gate-activity-fault: lp-rtl
 	fi
 	grep -E 'gate_activity: FAIL|GATE ACTIVITY FAIL' $(GA_FAULT)/run.log
 	@echo "gate-activity-fault: the check failed on lane $(GATE_ACTIVITY_FAULT_LANE)'s read gate, as it must"
+
+# Gate enables held open or turned over, as mutants of other draws do, in
+# every instance of the module. Each case must fail on its own group.
+GA_OPEN := $(GA)/open
+GA_OPEN_CASES := $(GATE_ACTIVITY_TESTS)/open_cases.tsv
+
+.PHONY: gate-activity-open
+gate-activity-open: lp-rtl
+	@test -s $(GA_OPEN_CASES) || { echo "gate-activity-open: $(GA_OPEN_CASES) is missing"; exit 1; }
+	@cases=0; \
+	while IFS=$$'\t' read -r name file old new group; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  test -n "$$group" || { echo "gate-activity-open: case $$name has no group"; exit 1; }; \
+	  cases=$$((cases + 1)); \
+	  bash $(GATE_ACTIVITY_TESTS)/open_enable.sh $(LB)/rtl $(GA_OPEN)/$$name $$file "$$old" "$$new" || exit 1; \
+	  if $(MAKE) --no-print-directory gate-activity GATE_ACTIVITY_RTL=$(GA_OPEN)/$$name/files.f \
+	      GATE_ACTIVITY_DIR=$(GA_OPEN)/$$name/run GATE_ACTIVITY_SIM_ARGS=--no-assert > $(GA_OPEN)/$$name/run.log 2>&1; then \
+	    echo "gate-activity-open: $$name passed the check"; exit 1; \
+	  fi; \
+	  grep -q -E "FAIL (power_test|workload): [^ ]+ \($$group\) opened [0-9]+ times with nothing to load" \
+	    $(GA_OPEN)/$$name/run.log || { tail -5 $(GA_OPEN)/$$name/run.log; echo "gate-activity-open: $$name failed, but not on $$group"; exit 1; }; \
+	  echo "gate-activity-open: $$name: $$(grep -c "($$group) opened" $(GA_OPEN)/$$name/run.log) $$group lines over their figure"; \
+	done < $(GA_OPEN_CASES); \
+	test $$cases -gt 0 || { echo "gate-activity-open: no case in $(GA_OPEN_CASES)"; exit 1; }; \
+	echo "gate-activity-open: all $$cases cases failed on their groups"
