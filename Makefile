@@ -9,6 +9,7 @@ include tools/flow.mk
 -include tb/bench.mk model/model.mk tools/simulation.mk tools/route.mk
 include scripts/views.mk scripts/sram_paths.mk scripts/gate_enables.mk scripts/scan_enable.mk
 include eco/rtl.mk eco/lp_rtl.mk tools/gate_activity.mk
+include formal/formal.mk formal/second_draw/second_draw.mk tools/formal.mk
 
 # Sign-off of the function checks, in a folder of its own
 SIGNOFF_CORES ?= 4

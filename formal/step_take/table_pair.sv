@@ -1,0 +1,170 @@
+// Table path beside its mutant
+
+module table_pair (
+  input  logic             clk_core,
+  input  logic             rst_core_n,
+  input  logic             pclk,
+  input  logic             presetn,
+  input  logic [11:0]      paddr,
+  input  logic             psel,
+  input  logic             penable,
+  input  logic             pwrite,
+  input  logic [31:0]      pwdata,
+  input  logic [3:0]       pstrb,
+  input  logic             held,
+  input  logic             rate_err,
+  input  logic [7:0][41:0] bank_data,
+  input  logic             apb_cleared,
+  output logic [31:0]      gold_prdata,
+  output logic             gold_pready,
+  output logic             gold_pslverr,
+  output logic             gold_run,
+  output logic [4:0]       gold_bound,
+  output logic             gold_rate_clear,
+  output logic [7:0]       gold_table_enable,
+  output logic             gold_table_write,
+  output logic [7:0]       gold_table_word,
+  output logic [41:0]      gold_table_write_data,
+  output logic [31:0]      mutant_prdata,
+  output logic             mutant_pready,
+  output logic             mutant_pslverr,
+  output logic             mutant_run,
+  output logic [4:0]       mutant_bound,
+  output logic             mutant_rate_clear,
+  output logic [7:0]       mutant_table_enable,
+  output logic             mutant_table_write,
+  output logic [7:0]       mutant_table_word,
+  output logic [41:0]      mutant_table_write_data,
+  output logic             same_registers,
+  output logic             same_control,
+  output logic             same_answer,
+  output logic             same_data,
+  output logic             differ,
+  output logic             answer_taken,
+  output logic             bank_written,
+  output logic             apb_reset,
+  output logic             port_clk,
+  output logic             core_reset
+);
+
+  table_path gold (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .pstrb            (pstrb),
+    .scan_en          (1'b0),
+    .held             (held),
+    .rate_err         (rate_err),
+    .bank_data        (bank_data),
+    .prdata           (gold_prdata),
+    .pready           (gold_pready),
+    .pslverr          (gold_pslverr),
+    .run              (gold_run),
+    .bound            (gold_bound),
+    .rate_clear       (gold_rate_clear),
+    .table_enable     (gold_table_enable),
+    .table_write      (gold_table_write),
+    .table_word       (gold_table_word),
+    .table_write_data (gold_table_write_data)
+  );
+
+  table_path_mutant mutant (
+    .clk_core         (clk_core),
+    .rst_core_n       (rst_core_n),
+    .pclk             (pclk),
+    .presetn          (presetn),
+    .paddr            (paddr),
+    .psel             (psel),
+    .penable          (penable),
+    .pwrite           (pwrite),
+    .pwdata           (pwdata),
+    .pstrb            (pstrb),
+    .scan_en          (1'b0),
+    .held             (held),
+    .rate_err         (rate_err),
+    .bank_data        (bank_data),
+    .prdata           (mutant_prdata),
+    .pready           (mutant_pready),
+    .pslverr          (mutant_pslverr),
+    .run              (mutant_run),
+    .bound            (mutant_bound),
+    .rate_clear       (mutant_rate_clear),
+    .table_enable     (mutant_table_enable),
+    .table_write      (mutant_table_write),
+    .table_word       (mutant_table_word),
+    .table_write_data (mutant_table_write_data)
+  );
+
+  // Every flop and latch of both copies, to start them in the same state and
+  // to compare them in the proof
+  assign same_control =
+      gold.u_core_reset_sync.stage1 == mutant.u_core_reset_sync.stage1 &&
+      gold.u_core_reset_sync.stage2 == mutant.u_core_reset_sync.stage2 &&
+      gold.u_apb_reset_sync.stage1 == mutant.u_apb_reset_sync.stage1 &&
+      gold.u_apb_reset_sync.stage2 == mutant.u_apb_reset_sync.stage2 &&
+      gold.u_regs.u_held_sync.stage1 == mutant.u_regs.u_held_sync.stage1 &&
+      gold.u_regs.u_held_sync.stage2 == mutant.u_regs.u_held_sync.stage2 &&
+      gold.u_regs.u_rate_err_sync.stage1 == mutant.u_regs.u_rate_err_sync.stage1 &&
+      gold.u_regs.u_rate_err_sync.stage2 == mutant.u_regs.u_rate_err_sync.stage2 &&
+      gold.u_regs.u_core_reset_sync.stage1 == mutant.u_regs.u_core_reset_sync.stage1 &&
+      gold.u_regs.u_core_reset_sync.stage2 == mutant.u_regs.u_core_reset_sync.stage2 &&
+      gold.u_regs.u_ack_sync.stage1 == mutant.u_regs.u_ack_sync.stage1 &&
+      gold.u_regs.u_ack_sync.stage2 == mutant.u_regs.u_ack_sync.stage2 &&
+      gold.u_regs.open == mutant.u_regs.open && gold.u_regs.pending == mutant.u_regs.pending &&
+      gold.u_regs.request == mutant.u_regs.request && gold.u_regs.pready == mutant.u_regs.pready &&
+      gold.u_regs.pslverr == mutant.u_regs.pslverr && gold.u_regs.command == mutant.u_regs.command &&
+      gold.u_regs.run == mutant.u_regs.run && gold.u_regs.bound == mutant.u_regs.bound &&
+      gold.u_regs.table_address == mutant.u_regs.table_address &&
+      gold.u_table_port.u_request_sync.stage1 == mutant.u_table_port.u_request_sync.stage1 &&
+      gold.u_table_port.u_request_sync.stage2 == mutant.u_table_port.u_request_sync.stage2 &&
+      gold.u_table_port.step == mutant.u_table_port.step &&
+      gold.u_table_port.ack == mutant.u_table_port.ack &&
+      gold.u_table_port.answer_error == mutant.u_table_port.answer_error &&
+      gold.u_table_port.command_core == mutant.u_table_port.command_core &&
+      gold.u_table_port.address_core == mutant.u_table_port.address_core &&
+      gold.u_table_port.u_clock_gate.u_icg.enable_latched ==
+          mutant.u_table_port.u_clock_gate.u_icg.enable_latched;
+
+  assign same_answer = gold.u_regs.prdata == mutant.u_regs.prdata &&
+                       gold.u_regs.table_data == mutant.u_regs.table_data;
+  assign same_data = gold.u_table_port.data_core == mutant.u_table_port.data_core;
+  assign same_registers = same_control && same_answer && same_data;
+
+  // Mark where the data registers of the copies may differ: from the edge
+  // where the mutant alone loads the bank word to the next edge that loads
+  // the same word into both, and after a start that took the table data
+  // before the register file's first reset
+  logic data_differ = 1'b0;
+
+  always_ff @(posedge gold.u_table_port.port_clk) begin
+    if (gold.u_table_port.start) begin
+      data_differ <= !apb_cleared;
+    end else if (gold.u_table_port.command_core == 2'd2) begin
+      if (gold.u_table_port.step == 2'd3) begin
+        data_differ <= 1'b0;
+      end else if (gold.u_table_port.step == 2'd2) begin
+        data_differ <= 1'b1;
+      end
+    end
+  end
+
+  assign differ = data_differ;
+
+  // The register file takes the read word in this branch, as written in
+  // smd_regs, and a bank takes the write data while it is enabled to write
+  assign answer_taken = gold.u_regs.rst_n && !(gold.u_regs.finish && pwrite && !gold.u_regs.pslverr) &&
+                        gold.u_regs.answer && !gold.u_regs.abort && !gold.u_regs.core_error &&
+                        gold.u_regs.command == 2'd2;
+  assign bank_written = gold_table_enable != 8'd0 && gold_table_write;
+
+  assign apb_reset = !gold.u_regs.rst_n;
+  assign port_clk = gold.u_table_port.port_clk;
+  assign core_reset = !gold.u_table_port.rst_n;
+
+endmodule
