@@ -450,3 +450,85 @@ buffers, 929 tree buffers, +68.5 ps of setup at SS).
        pricing stays only where it gains at sign-off.
      - The routed pairs judged with ``--only power,ir,slack``, with power by
        group, in ``runs/lp_power_driven.rst``
+
+Plan for release 1.5.1
+----------------------
+
+The plan to close the testbench's gaps without changing the RTL or a layout
+was worked through with the sign-off command's rules for the testbench and
+the mutants check, the testbench, the RTL, both patches, the configurations
+and the make includes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Sign-off's testbench may not reach inside the design, and a second
+       bench of the same top is held to the same rule, while the mutants
+       check simulates a flattened netlist. A check that counts gate
+       enables inside sign-off's bench either fails the design check or
+       never sees ``lane_read_hit`` stuck at 1, which changes no port.
+     - High
+     - The gates are checked by a simulation of the project's own on the
+       doubly patched RTL, outside sign-off's bench, with a monitor bound
+       into the design. ``lane_read_hit`` stuck at 1 stays a listed
+       survivor.
+     - ``make gate-activity`` in CI, ``make gate-activity-fault`` (lane 3,
+       bank 5 stuck at 1) and ``make gate-activity-open``
+   * - 26
+     - The lane's request gate opens on the request load, not on
+       ``advance``, and ``advance`` is read only on edges where that gate
+       opens, where it has the same value with ``~|request_bank`` stuck at
+       1 or without. No register or enable changes, so a gate check counts
+       nothing.
+     - Medium
+     - A proof on the lane that the mutant changes no output.
+     - ``make formal-lane-advance`` and its planted change, and
+       ``formal-draw-lane-request-free`` for the same change in another
+       lane (``runs/testbench_closure.rst``)
+   * - 27
+     - The register file refuses a table command while it sees the run bit
+       or no ``held``, so the planned test with the run bit set never
+       reaches the table port's error answer, and ``answer_error`` stuck at
+       0 survived it.
+     - High
+     - The ``core_reset`` run releases ``rst_core_n`` with ``CTRL.run``
+       set, sends frames, clears the run bit and issues a table command at
+       once, with the release swept over one ``pclk`` period. The register
+       file's views of ``held`` and of the core reset come through separate
+       synchronizers, so in some steps only the table port refuses the
+       command, and ``PSLVERR`` with the word unchanged is required.
+     - The ``core_reset`` run, which catches the mutant (number 110 of
+       ``smd_slice_lp``'s draw)
+   * - 28
+     - With ``step[0]`` stuck at 1 the table port's answer register loads
+       one edge early on a read, so a proof on the port alone finds a
+       difference in ``answer_data`` and ``bank_write_data`` a few cycles
+       from reset, although the register file never samples the answer
+       then.
+     - Medium
+     - The proof takes the table port with the register file and the reset
+       synchronizers, bank data free, and compares ``prdata``, ``pready``
+       and ``pslverr`` in every step, and the SRAM write data only on edges
+       where it is written.
+     - ``make formal-step-take`` and its planted change
+       (``runs/testbench_closure.rst``)
+   * - 29
+     - The sign-off SDC gives ``scan_en`` a budget against ``clk_core``
+       alone, its paths to ``pclk`` flops fall under the 909 ps crossing
+       bound, and hold is false between the clocks. A report under those
+       constraints has no hold figure for the ``pclk`` chain and judges its
+       setup against 909 ps.
+     - Medium
+     - The scan enable report has constraints of its own: each ``SE`` pin is
+       timed to its own flop's or gate's clock at the 10 ns shift period,
+       with the shift mode's uncertainty and no exception between the
+       clocks, setup at SS and hold at FF.
+     - ``make lp-scan-enable`` in ``make signoff``, failing on an untimed
+       pin, and ``make lp-scan-enable-fault`` at a 0.5 ns period

@@ -753,15 +753,19 @@ Run             Covers
                 ``FIGURE grings_per_s`` and gives the activity for power
 ``clean``       Frames without bank conflicts. Prints
                 ``FIGURE clean_latency_cycles``, which must be 36 or less
-``random``      Random frames, bounds and spacing of 4 cycles or more
+``random``      Random frames, bounds and spacing of 4 cycles or more, then frames at
+                bound 23 with ring offsets of 64 and above in every lane
 ``rate``        Frames closer than 4 cycles, ``STATUS.rate_err``, its clear and a
                 second read
 ``runstop``     ``CTRL.run`` dropped with a frame still in the input stage,
                 ``BOUND`` and table writes in the transfer right after run rises,
                 and run written 0 and at once 1 with long frames in flight
-``apb``         Every register, refused accesses, table write and read-back
+``apb``         Every register, refused accesses, table write and read-back, and
+                every table word loaded and read twice
 ``core_reset``  ``rst_core_n`` alone at the minimum length, in mid-traffic and in each
-                cycle of a table handshake, and an access in the first cycle after it
+                cycle of a table handshake, an access in the first cycle after it, and
+                its release with ``CTRL.run`` set swept over one ``pclk`` period, a
+                table access after each
 ``apb_reset``   ``presetn`` alone at the minimum length, in mid-traffic with a
                 non-default bound and in each cycle of a table handshake, and an
                 access in the first cycle after it
@@ -772,44 +776,69 @@ Run             Covers
 ==============  ====================================================================
 
 A short four-state simulation checks that no control output is unknown
-after reset from an unknown start.
+after reset from an unknown start. It stops on its first error, an RTL
+assertion or one of its own checks (an unknown control output, a transfer
+not answered in 100 ``pclk`` periods), and then prints a failure line in
+place of its pass line. ``make xcheck-faults`` plants one input of each
+kind, and each must fail without the pass line.
 
-Sign-off's mutants check catches 29 of its 30 mutants. The one that
-survives ties ``step[0]`` of the table port to 1 in ``step == STEP_TAKE``,
-so the port's answer register also loads in the cycle before the step that
-takes the SRAM word. No test can tell it apart, for three reasons:
+Sign-off's mutants check runs the testbench on the RTL and on both patched
+copies. A survivor is answered by a port-level test where a port sequence
+can show it, and otherwise by a proof, run by hand (``formal/``), that it
+changes no compared output from reset on. Each proof runs the original and
+the mutated copy side by side and must pass by induction, with ``abc pdr``.
+Its clocks are free in phase and order, with at least 3 ``clk_core`` edges
+in every ``pclk`` period where both clocks are modelled, and every reset
+lasts at least 8 edges of both clocks. A time-out or an unknown result is
+not a pass, and every proof is seen to fail on a planted change that shows
+at its outputs. The default draw gives:
 
-#. The early load takes the bank read register while it still holds the
-   word before the read, and the next edge loads the right word into the
-   same register and raises the acknowledge, exactly as in the design.
-#. The answer register feeds only the SRAM write data, which is unused in
-   a read, and the ``pclk`` side's data register, which samples it only
-   after the acknowledge has crossed, so never in the early cycle. A
-   ``presetn`` that could make the ``pclk`` side sample early must last 8
-   ``pclk`` periods, and the core drops the acknowledge within about 3 core
-   cycles, long before it ends.
-#. A check on the answer register itself cannot run: the mutants check
-   simulates a flattened netlist in which the register has no name, and
-   the testbench may not reach inside the design.
+===============================  =======================  ================================================
+Survivor                         Configurations           Verdict
+===============================  =======================  ================================================
+``step[0]`` stuck at 1 in        all                      see ``formal-step-take`` below
+``step == STEP_TAKE``
+(``smd_table_port.sv:105``)
+``table_write`` stuck at 1 in    ``smd_slice_power``      caught by the ``apb`` run
+bank 7's write enable
+``answer_error`` stuck at 0      ``smd_slice_lp``         caught by the ``core_reset`` run
+``~|request_bank`` stuck at 1    ``smd_slice_lp``         proved: no lane output changes
+in a lane's ``advance``                                   (``formal-lane-advance``)
+``lane_read_hit`` stuck at 1     ``smd_slice_lp``         survives: it changes no port, and the gate
+for one lane and bank                                     activity check fails on it
+===============================  =======================  ================================================
 
-Every run was also repeated once on a scratch copy of the RTL with this
-mutant, with every output port logged at every change on both clocks, and
-the traces were the same as the design's. That comparison is not kept in
-the repository and does not run in any check.
+``step[0]`` stuck at 1 makes the table port's answer register also load in
+the wait step, one edge before the take step. The take step loads the right
+word again, and the ``pclk`` side samples the answer only after the
+acknowledge has crossed, so no port shows the early load. The proof takes
+the table port, the register file and both reset synchronizers, with the
+bank data free, and compares ``prdata``, ``pready`` and ``pslverr`` in every
+step and the SRAM write data on edges where it is written.
 
-On the patched copy of release 1.3 the mutants check catches 29 of 30 in
-its whole draw and 19 of 20 in its control draw. The second survivor ties
-``table_write`` to 1 in bank 7's write enable (``table_enable &
-table_write``, which the patch writes as a line of its own), so a table read
-of bank 7 also writes the table data register into the word it reads. The
-read itself returns the old word, and no run of the testbench reads that
-word again before a table load rewrites it. The testbench is locked, so
-the mutant stays a listed survivor.
+The ``apb`` run loads all 2,048 table words and reads each twice, with the
+table data register holding another word's value before every read, so a
+read that also writes its word shows. The ``core_reset`` run releases
+``rst_core_n`` with ``CTRL.run`` set, sends frames, clears the run bit and
+issues a table command in the next transfer, 40 times across one ``pclk``
+period. The register file sees ``held`` and the core reset through separate
+synchronizers, so in some of the steps it admits the command while the core
+is already draining, and only the table port's error answer refuses it.
+Every such access must end with ``PSLVERR`` and leave the word unchanged,
+and the run fails if no access of the sweep reaches the core.
+
+The draws with seeds 2 and 3 on ``smd_slice`` and ``smd_slice_lp`` were run
+once by hand. Their survivors and verdicts are in ``runs/testbench_closure.rst``.
+The ``random`` run now sends, at bound 23 and to every lane, frames that give
+ring offsets of 64 to 71 from the lane's offset register, because one of
+them left bit 6 of an offset untested. The default draw stays the one that
+CI and sign-off use.
+
 ``make bench-lanes`` repeats every run at 12 and 20 lanes, to back the
 throughput rule over the accepted range.
 
 Beside the sign-off command, these project checks run in ``make signoff``.
-``check-releases`` and the next six run before the command, the two reports
+``check-releases`` and the next seven run before the command, the two reports
 after it, on the parasitics of the window stage's configuration:
 
 ====================  ==============================================================
@@ -827,7 +856,10 @@ Target                Checks
                       global-route overflow, clock insertion delay and skew at SS
                       and FF
 ``scan-sim``          A pattern shifted through every chain of the final netlist
-``xcheck``            The four-state run: no control output unknown after reset
+``xcheck``            The four-state run: no control output unknown after reset, no
+                      assertion fired and every transfer answered
+``xcheck-faults``     The four-state run on an assertion, an unanswered transfer and
+                      an unknown output planted, each failing without its pass line
 ``check-views``       The SS and FF timing models against the routed block, within
                       2 ps or 2%, the LEF's pins, obstructions and layers, its
                       openings over the keep-out against the final GDS, and each
@@ -899,6 +931,14 @@ command, ``make lp-signoff-reports`` after it), with ``lp-check-layout``
 checking the keep-out on M1 to M7 and ``lp-check-views`` requiring the LEF
 to equal release 1.1's. ``lp-gate-enables`` reports the enable check of
 every clock gate at SS and FF and fails on any negative or missing slack.
+``lp-scan-enable`` times ``scan_en`` from its port to every scan flop's and
+clock gate's ``SE`` pin, against that flop's or gate's own clock at the
+10 ns shift period, setup at SS and hold at FF, with constraints of its own
+(``constraints/scan_enable.sdc``). Sign-off holds ``scan_en`` constant in
+each mode and bounds its ``pclk`` paths as crossings, so this report is the
+only timing of its change. It fails on a negative slack and on any ``SE``
+pin without a setup and a hold slack, and ``lp-scan-enable-fault`` must
+fail at a 0.5 ns period.
 Its faults are the layout faults of the grade planted in the layout's
 files, an M6 wire across the keep-out, four patches that make the new
 assertions fire (``lane_data_only_on_read``, ``lane_gate_enables_known``,

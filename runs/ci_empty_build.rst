@@ -131,3 +131,18 @@ shared the machine, in 12 minutes 37 seconds.
 After the release run of 1.5, the command on a clean clone of
 ``b39205c``, with the same environment and a new build folder, passed in
 11 minutes 32 seconds.
+
+Release 1.5.1 adds the four-state run on the RTL and its planted faults,
+the assertion fault on the doubly patched copy, and the gate activity check
+with its planted enables. The command on a clean clone of ``fb34ef2``, with
+the same environment and a new build folder, passed in 15 minutes 25
+seconds, while other checks shared the machine::
+
+    xcheck-faults: every planted fault failed without a pass line
+    GATE ACTIVITY PASS: 158 gates in 16 groups, none over its figure in 2 runs (power_test, workload)
+    gate-activity-open: all 4 cases failed on their groups
+    PASS  mutants      2 of 2 items passed, 300 s
+    ci: every step passed
+
+The mutants checks take about twice as long as in release 1.5, because the
+testbench's ``apb`` run reads every table word twice.
