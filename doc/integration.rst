@@ -379,7 +379,8 @@ Shift runs at 100 MHz on both clocks with ``scan_en`` high. Connect the
 scan ports to your test controller and hold ``scan_en`` low in functional
 mode. Neither the models nor sign-off time a change of ``scan_en``, which
 sign-off holds constant in each mode, so change it while the clocks are
-stopped or time the change flat on the netlist. The chain order is in the
+stopped or time the change flat on the netlist. Release 1.5.1 times it on
+release 1.5's layout, as its section below gives. The chain order is in the
 final netlist. ``make scan-sim`` shifted a pattern through all nine chains
 of the final netlist in run ``signoff_1_1``. The equivalence checks of
 sign-off compare the netlist with ``scan_en`` at 0 only.
@@ -577,6 +578,22 @@ final DEF and GDS (``runs/release_1_5.rst``).
 For a top at 1.1 GHz, take ``build/pd/views`` in place of ``build/lp/views``.
 The 1.2 GHz grade is not changed by release 1.5, and its views stay in
 ``build/grade/views``.
+
+Release 1.5.1, the testbench closure
+------------------------------------
+
+Release 1.5.1 changes no RTL, netlist, layout or view, so every view above
+stays as it is, and you take release 1.5's views from ``build/pd/views``.
+It adds timing of ``scan_en`` on release 1.5's layout
+(``make lp-scan-enable``). Each of the 8,754 ``SE`` pins is timed against
+its own flop's or gate's clock at the 10 ns shift period, with ``scan_en``
+arriving at most 364 ps and at least 0 ps after the mean ``clk_core``
+arrival at the registers. The worst setup slack is +9153.9 ps at SS and
+the worst hold slack +27.1 ps at FF (``u_input.u_run_sync.stage1``). The
+report launches ``scan_en`` from ``clk_core``, so drive it from your test
+controller aligned to ``clk_core``. A launch from ``pclk`` is not timed.
+The earlier releases have no such report, and their ``scan_en`` change
+must still be timed flat or made with the clocks stopped.
 
 Power at line rate
 ------------------

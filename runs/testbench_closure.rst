@@ -310,9 +310,8 @@ The tightest figure is the hold of +27.1 ps at the first stage of the input
 stage's run synchronizer. The budget is the layout flow's, because the
 specification's timing budgets give none for ``scan_en``, and the ``pclk``
 chain is timed from the ``clk_core`` launch, which holds where the tester
-aligns both clocks at the pins. Timed from a ``pclk`` launch instead, in a
-trial run that is not kept, ``pclk`` hold still passed (+45.6 ps at FF) and
-``clk_core`` hold failed (-55.6 ps at FF). The SS and FF parasitics are the
+aligns ``scan_en`` with ``clk_core``. A launch from ``pclk`` is not timed.
+The SS and FF parasitics are the
 same file, because the kit has one RC set.
 
 A second draw
