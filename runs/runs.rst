@@ -200,3 +200,12 @@ three repeated their figures.
 all four configurations passed.
 
 .. _release_1_5: release_1_5.rst
+
+``signoff_1_5_1`` is the whole run of the four configurations from a clean
+clone with release 1.5.1's testbench and checks. It changed no layout and
+repeated every figure of ``signoff_1_5``, so it adds no row.
+``testbench_closure`` records the mutants, proofs, gate activity and scan
+enable runs of release 1.5.1.
+
+.. _signoff_1_5_1: signoff_1_5_1.rst
+.. _testbench_closure: testbench_closure.rst

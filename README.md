@@ -15,7 +15,13 @@ The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
 layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
 layer left of centre.
 
-The block is handed off as release 1.5, which lays release 1.4's
+The block is handed off as release 1.5.1, whose RTL, netlists, layouts and
+views are release 1.5's. Release 1.5.1 closes gaps in the verification:
+the four-state run fails on any error, the testbench catches two more
+mutants, two survivors are proved harmless, and new checks count every
+clock gate's idle openings and time `scan_en` to every scan pin.
+
+Release 1.5 lays release 1.4's
 register-gated netlist out again with placement and repair pricing a power
 test, and takes the 1.1 GHz grade's power at line rate from 27.48 mW
 (release 1.4) to 26.84 mW, under its goal of 27.0 mW (39.02 mW in release
@@ -25,21 +31,23 @@ configuration, over the steady window of dense frames of sign-off's
 so a top placed and routed for 1.1 or 1.4 takes release 1.5 without moving
 a wire.
 
-The whole sign-off run `signoff_1_5`, made by `make signoff` from a clean
-clone in an empty build folder, gave SIGNOFF PASS for `smd_slice` (release
-1.0), `smd_slice_window` (release 1.1), `smd_slice_1g2` (release 1.2, the
-1.2 GHz grade) and `smd_slice_lp` (release 1.5) in both modes at SS, TT and
-FF, with the planted faults and the project's own checks passing, and
-rebuilt releases 1.0 to 1.4 byte for byte. Releases 1.3
+The whole sign-off run `signoff_1_5_1`, made by `make signoff` from a
+clean clone in an empty build folder, gave SIGNOFF PASS for `smd_slice`
+(release 1.0), `smd_slice_window` (release 1.1), `smd_slice_1g2` (release
+1.2, the 1.2 GHz grade) and `smd_slice_lp` (release 1.5) in both modes at
+SS, TT and FF, with the planted faults and the project's own checks
+passing, rebuilt releases 1.0 to 1.5 byte for byte, and repeated every
+figure of run `signoff_1_5`. Releases 1.3
 (`smd_slice_power`, 32.35 mW at line rate) and 1.4 (27.48 mW) are
 superseded: `make signoff` rebuilds their layouts and checks their digests
 but no longer judges them.
 
-Release 1.5 is commit `2b88438`, which records that run. A second
+Release 1.5 is commit `2b88438`, which records run `signoff_1_5`. A second
 `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of it
 passed the release bars for all four configurations, `smd_slice_lp`'s
 power goal included, with the same figures (run `release_1_5`,
-`runs/release_1_5.rst`, 92 minutes 20 seconds).
+`runs/release_1_5.rst`, 92 minutes 20 seconds). Release 1.5.1 is the
+commit that records run `signoff_1_5_1`.
 
 The SRAM gates' saving is what the kit's SRAM view charges: it draws
 1.345 pJ on every edge of an SRAM's clock whether the SRAM is selected or
@@ -263,10 +271,43 @@ The routed layout of the grade (`make grade-routed-image`, run
 - Hold at FF is +8.7 ps register to register. Flat timing at the top can
   read 4 to 6 ps worse than the block alone, which leaves 2.7 ps beyond
   the 6 ps kept for it.
-- One mutant survives (`smd_table_port.sv:105`, `step[0]` stuck at 1): the
-  table port's answer register also loads one cycle early, and no test can
-  tell it apart. The reasons are in the specification's Verification
-  section.
+- In the default draw of the mutants check, two mutants survive with the
+  testbench of release 1.5.1 (runs `bench_dev/mutants`,
+  `bench_dev/lp_mutants` and `bench_dev/power_mutants` in
+  `runs/testbench_closure.rst`). `step[0]` stuck at 1
+  (`smd_table_port.sv:105`) loads the table port's answer register one
+  edge early, which no port shows; its verdict is in
+  `runs/testbench_closure.rst`. `lane_read_hit` stuck at 1 for one lane
+  and bank (`smd_slice_lp`) opens that lane's read and accumulator gates on
+  every edge and changes no port. It also fires the RTL's
+  `lane_read_while_busy`, which the mutants check does not simulate, and
+  the gate activity check fails on it.
+- The draws with seeds 2 and 3 on `smd_slice` and `smd_slice_lp` left 20
+  survivors of 12 kinds (`runs/testbench_closure.rst`). One kind is now
+  caught by the testbench, three are proved, four are gate enables held
+  open or turned over, which the gate activity check catches, and one
+  delays a table access by one `pclk` cycle, within the interface's four
+  to six. Three stay open: `command_core == COMMAND_READ` stuck at 1 in
+  the table port (a counterexample with 3 core edges per `pclk` period
+  runs through a slip of the handshake that the design has too, and the
+  proof at the specified ratio timed out), the acknowledge synchronizer
+  without its `presetn` reset (undecided), and the bank enable with
+  `issue & table_access` stuck at 1 (not settled).
+- A proof of the table port and the register file found that, with
+  `clk_core` allowed as slow as 3 edges per `pclk` period and `presetn`
+  released before `rst_core_n`, a `STATUS.rate_err` clear that the register
+  file refuses can still be taken by the core, and its acknowledge then
+  answers the next table command, so each later table read returns the
+  word of the command before. The design does this without a mutant. At
+  the specified clocks (909 ps against 10 ns) the acknowledge falls within
+  one `pclk` period, so the slip is not expected, but that is argued and
+  not proved (`formal-draw-take-read-ten` timed out after 20 minutes).
+- The gate activity check judges 9 of its 16 groups against a load
+  condition that is the same net as the enable, so there it catches a gate
+  wired to the wrong net or stuck, not a wrong choice of enable. Its
+  stimuli make no table read, no reset in mid-traffic and no scan shift,
+  and it counts openings with nothing to load, not loads with the gate
+  shut.
 - The DRC deck runs on a sample of 55 of the die's 272 windows, as the
   sign-off command draws them.
 - The occupancy bound of 37 cycles is the worst that a heuristic search
@@ -300,8 +341,14 @@ The routed layout of the grade (`make grade-routed-image`, run
 - The grade keeps 2.4 ps beyond the 6 ps held for flat timing register to
   register at FF (+8.4 ps), and its inputs without drivers pass hold at FF
   by +7.8 ps (`scan_in[4]`).
-- Neither sign-off nor the timing models time a change of `scan_en`, which
-  sign-off holds constant in each mode.
+- Sign-off holds `scan_en` constant in each mode, and the timing models do
+  not time its change. The scan enable report times it on release 1.5's
+  layout alone, with the layout flow's budget of 364 ps against the mean
+  `clk_core` arrival, because the specification's timing budgets give
+  none for `scan_en`, and it launches `scan_en` from `clk_core` for every
+  pin, the `pclk` chain's included. A launch from `pclk` is not timed, so
+  the tester must drive `scan_en` aligned to `clk_core`. Releases 1.1 to
+  1.4 have no such report.
 - The units are placed where the placer puts them, not in the rows first
   drawn. The trial of regions that weighed this was made with scratch
   scripts, so its figures do not rebuild from committed files.
@@ -361,46 +408,65 @@ The routed layout of the grade (`make grade-routed-image`, run
   which are frozen, with the pricing call, the gate order of the chains,
   the overflow stop and the kept setup margin added. The make includes
   repeat the grade's pattern.
-- In release 1.3 a second mutant survives, drawn in the lines that the
-  patch gives their own text (`smd_bank.sv:51` of the patched copy):
-  `table_write` stuck at 1 in bank 7's write enable, which makes a table
-  read also write the word it reads. The frozen RTL has the same logic
-  inline. The testbench never reads such a word again, and it is locked,
-  so no better test could be added; the mutants check still passes.
 - The frozen check counts no filler, so the 120 fillers that the ECO
   removed under its 24 cells are listed in the stage's fill report and in
   `power_eco`, not under the configuration's `except`, where an entry that
   matches no change fails.
 - The ECO pads the SRAM inputs on the flow's extraction, which read them up
   to 2 ps better than sign-off's, so its margin of 10 ps became +9.1 ps at
-  sign-off. The gates' test enables are not timed, like every `scan_en`
-  load.
+  sign-off. The gates' test enables of release 1.3's layout are not timed.
 - `make check-layout` and `make power-check-layout` check the keep-out
   for wires on M1 to M5; M6 and M7 over it are checked by the window and
   ECO stages themselves and by the LEF comparison of `make
   power-check-views`, which compares the LEF byte for byte, its first line
   with the router's version included. `make lp-check-layout` checks M1 to
   M7 (a planted M6 wire is caught, fault `lp_keepout_wire_m6`).
-- The four-state run's testbench prints its pass line even when an
-  assertion in the RTL fails; the run fails then on the simulator's exit
-  code alone.
-- In releases 1.4 and 1.5, whose RTL is the same, beside the known
-  table-port mutant, three mutants survive (`signoff_1_4`, `signoff_1_5`). `lane_read_hit` stuck at 1 for one lane and bank
-  opens that lane's read and accumulator gates on every cycle, which
-  changes no output, as any gate enable stuck at 1. `~|request_bank` stuck
-  at 1 in a lane's `advance` is masked by the request gate, which opens
-  only on edges where `advance` is the same either way. `answer_error`
-  stuck at 0 in the table port, in the frozen RTL, is not provoked by the
-  locked testbench, so no better test could be added. Made by hand in
-  every lane of the RTL, the second change makes the assertion
-  `lane_idle_advance_empty` fire in 9 of the 10 testbench runs; the
-  mutants check, which changed one lane's synthesized logic, reported it
-  as surviving.
+- The four-state run stops on its first error, so it reports one error per
+  run.
 - `make signoff` no longer runs release 1.3's own checks and reports; they
   run by hand (`make power-own-checks`, `make power-sram-paths` after a run
   of `smd_slice_power`).
 
 ## Release
+
+### Release 1.5.1
+
+Release 1.5.1 closes gaps in the verification of release 1.5 and changes no
+RTL, netlist or layout: every released layout rebuilds byte for byte. The
+record is `runs/testbench_closure.rst`.
+
+- The four-state run stops on its first error, an RTL assertion or one of
+  its own checks, and then prints no pass line. `make xcheck-faults` plants
+  an assertion, an unanswered transfer and an unknown output, and each
+  must fail without the pass line.
+- The testbench reads every table word twice with other data in the table
+  data register between, releases the core reset with the run bit set
+  across one `pclk` period with a table access after each release, and
+  sends frames with ring offsets of 64 and above to every lane. The runs
+  take 5.9 s in all on `smd_slice` and 13.0 s on the doubly patched copy.
+- Of release 1.5's five survivors, `table_write` and `answer_error` are now
+  caught by the testbench, `~|request_bank` in `advance` and `step[0]` are
+  proved to change no output (`make formal-lane-advance` and `make
+  formal-step-take`, run by hand), and `lane_read_hit` stays a survivor
+  that the gate activity check fails on.
+- The gate activity check (`make gate-activity`, in CI) counts, for each of
+  the 158 clock gates of the doubly patched RTL, the edges on which it
+  opens with nothing to load, over the power test and the `workload` run.
+  Every gate is at its allowed zero.
+- The scan enable report (`make lp-scan-enable`, after the command in
+  `make signoff`) times `scan_en` to all 8,754 `SE` pins of release 1.5's
+  layout at the 10 ns shift period: worst setup +9153.9 ps at SS and worst
+  hold +27.1 ps at FF.
+- The mutants check was drawn once more with seeds 2 and 3, and each new
+  survivor was answered or listed (Known limits).
+
+The whole run `signoff_1_5_1` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `2088580`, `runs/signoff_1_5_1.rst`, 110 minutes 9 seconds)
+gave SIGNOFF PASS for all four configurations (29, 30, 29 and 29 passed),
+rebuilt releases 1.0 to 1.5 byte for byte (check-releases 12 of 12), ran
+every own check and report, the scan enable report and the four-state
+run's planted faults among them, and left every figure of `runs/signoff.csv`
+as release 1.5 gave it. Release 1.5.1 is the commit that records that run.
 
 ### Release 1.5
 
@@ -636,10 +702,10 @@ Make `build/` a link to a folder outside the checkout, for example
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of the RTL, of the patched copy of release 1.3 and of the doubly patched copy of release 1.4, with the four-state run of each copy, and the flow through placement with its floorplan check, equivalence and early sign-off |
+| `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of the RTL, of the patched copy of release 1.3 and of the doubly patched copy of release 1.4, with the four-state run of each copy and its planted faults, the gate activity check and its planted faults, and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | The five layouts and the views of releases 1.1, 1.2 and 1.5, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path and gate enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | The five layouts and the views of releases 1.1, 1.2 and 1.5, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path, gate enable and scan enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
 | `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, the power ECO's against release 1.3's, the register-gated layout's against release 1.4's, and the power-driven layout's against release 1.5's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
@@ -653,7 +719,10 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make pd-layout` / `make pd-views` | Release 1.5: the power-driven layout to GDS in `build/pd/final/`, and its views in `build/pd/views/` (`PD_PRICING=0` with another `PD_BUILD_DIR` builds the same stages unpriced) |
 | `make power-test` / `make power-test-compare` | The power test's port VCD, and its power on release 1.4's layout against release 1.4's line rate, group by group (`make power-test-profile POWER_PROFILE_LAYOUT=... POWER_TEST_PROFILE=...` plays it on another layout) |
 | `make lp-own-checks` | The register-gated configuration's own checks, on release 1.5's layout (`LP_CHECKED=lp` for release 1.4's): floorplan, layout with the keep-out on M1 to M7, pins against release 1.1, scan shift, the four-state run on the doubly patched RTL, views against its layout and against release 1.1's LEF, top trial |
-| `make lp-signoff-reports` | After a whole run: crossbar, hold, SRAM paths and every gate's enable slack at SS and FF on `smd_slice_lp`'s parasitics |
+| `make lp-signoff-reports` | After a whole run: crossbar, hold, SRAM paths, every gate's enable slack at SS and FF, and `scan_en` to every `SE` pin at the shift period, on `smd_slice_lp`'s parasitics |
+| `make xcheck-faults` | The four-state run on a planted assertion, an unanswered transfer and an unknown output, each of which must fail without the pass line |
+| `make gate-activity` / `make gate-activity-fault` / `make gate-activity-open` | Every clock gate's openings with nothing to load on the doubly patched RTL, and the same check on planted enables, which must fail |
+| `make formal-step-take` (and the other `formal-` targets of `formal/formal.mk` and `formal/second_draw/second_draw.mk`) | The proofs of surviving mutants, run by hand, each with a planted change that must fail |
 | `make lp-gate-image` / `make lp-routed-image` | The pictures of release 1.5's clock gates and of its routed layout in `doc/images/` |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
 | `make model-test` / `make model-search` | Reference model tests and the lane occupancy search |
