@@ -17,8 +17,8 @@ formal-step-take-planted:
 	$(MUTATE) step_take_planted --source rtl --with formal/step_take/table_path.sv --out $(FB)/step_take_planted/rtl
 	$(PROVE) formal/step_take/step_take.sby planted --workdir $(FB)/step_take/planted --expect fail
 
-# The same planted change found at the APB outputs themselves, which takes
-# about half an hour
+# The same planted change found at the compared outputs alone, without the
+# flop comparison, which takes about 25 minutes
 formal-step-take-planted-ports:
 	$(MUTATE) step_take_planted --source rtl --with formal/step_take/table_path.sv --out $(FB)/step_take_planted/rtl
 	$(PROVE) formal/step_take/step_take.sby planted_ports --workdir $(FB)/step_take/planted_ports --expect fail
@@ -39,12 +39,11 @@ formal-lane-advance-planted: $(LB)/rtl/files.f
 	$(PROVE) formal/lane_advance/lane_advance.sby planted --workdir $(FB)/lane_advance/planted --expect fail
 
 # Table port, register file and input stage, answer_error stuck at 0. The
-# lemma fails, with a trace in which the register file ends a table access
-# with the table port's own error answer.
+# mutant changes PSLVERR, and the search finds a port sequence that shows it.
 formal-answer-error:
 	$(MUTATE) answer_error --source rtl --with formal/answer_error/table_core.sv --out $(FB)/answer_error/rtl
-	$(PROVE) formal/answer_error/answer_error.sby lemma --workdir $(FB)/answer_error/lemma --expect pass
-	$(PROVE) formal/answer_error/answer_error.sby proof --workdir $(FB)/answer_error/proof --expect pass
+	$(PROVE) formal/answer_error/answer_error.sby trace --workdir $(FB)/answer_error/trace --expect fail
+	$(PYTHON) formal/trace_ports.py $(FB)/answer_error/trace/engine_0/trace.vcd
 
 formal-answer-error-planted:
 	$(MUTATE) answer_error_planted --source rtl --with formal/answer_error/table_core.sv --out $(FB)/answer_error_planted/rtl

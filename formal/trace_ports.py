@@ -52,9 +52,10 @@ def main():
     parser.add_argument("trace", type=Path)
     args = parser.parse_args()
     steps = read_vcd(args.trace)
-    tops = sorted({re.sub(r"\.pclk$", "", name) for name in steps[0] if name.endswith(".pclk")}, key=len)
+    tops = sorted({re.sub(r"\.gold_pready$", "", name) for name in steps[0] if name.endswith(".gold_pready")},
+                  key=len)
     if not tops:
-        sys.exit(f"trace_ports.py: {args.trace} has no pclk")
+        sys.exit(f"trace_ports.py: {args.trace} has no gold_pready")
     top = tops[0]
 
     # List what the bus and the pins hold before each rising edge of pclk

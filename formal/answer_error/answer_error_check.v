@@ -4,8 +4,6 @@ module answer_error_check #(
   parameter CORE_EDGES = 11,
   parameter CORE_RUNNING = 0,
   parameter APB_MASTER = 0,
-  parameter LEMMA = 0,
-  parameter HELPERS = 1,
   parameter DOWNSTREAM_CYCLES = 64
 ) (
   input          clk_core,
@@ -43,9 +41,6 @@ module answer_error_check #(
   wire [41:0] gold_table_write_data, mutant_table_write_data;
   wire        gold_input_valid, mutant_input_valid;
   wire        same_registers;
-  wire        same_core;
-  wire        same_answer;
-  wire        refusal_taken;
   wire        apb_reset;
   wire        port_clk;
   wire        core_reset;
@@ -53,7 +48,8 @@ module answer_error_check #(
   // Check once the register file and the table port have each taken their
   // reset on two edges in a row, which the reset synchronizers give only for
   // a reset pin held low. A single reset edge can come from the flops'
-  // power-up state. An edge takes the reset level of the step before it.
+  // power-up state. A flop takes at an edge the reset level of the step
+  // before.
   reg pclk_last = 1'b0;
   reg port_clk_last = 1'b0;
   reg apb_reset_last = 1'b0;
@@ -62,10 +58,8 @@ module answer_error_check #(
   reg core_reset_edge = 1'b0;
   reg apb_cleared = 1'b0;
   reg core_cleared = 1'b0;
-  reg refusal_taken_last = 1'b0;
 
   always @($global_clock) begin
-    refusal_taken_last <= refusal_taken;
     pclk_last <= pclk;
     port_clk_last <= port_clk;
     apb_reset_last <= apb_reset;
@@ -81,7 +75,6 @@ module answer_error_check #(
   end
 
   wire settled = apb_cleared && core_cleared;
-  wire refusal_edge = pclk && !pclk_last && refusal_taken_last;
 
   table_core_pair pair (
     .clk_core                (clk_core),
@@ -121,9 +114,6 @@ module answer_error_check #(
     .mutant_table_write_data (mutant_table_write_data),
     .mutant_input_valid      (mutant_input_valid),
     .same_registers          (same_registers),
-    .same_core               (same_core),
-    .same_answer             (same_answer),
-    .refusal_taken           (refusal_taken),
     .apb_reset               (apb_reset),
     .port_clk                (port_clk),
     .core_reset              (core_reset)
@@ -131,7 +121,7 @@ module answer_error_check #(
 
   // Start both copies in the same state
   always @* begin
-    if (!LEMMA && $initstate) begin
+    if ($initstate) begin
       assume (same_registers);
     end
   end
@@ -173,40 +163,10 @@ module answer_error_check #(
     end
   end
 
-  // The lemma, on the design alone: the register file stays in reset until
-  // the table port has taken its reset, and once both have, the register
-  // file never takes an error answer of the table port. The proof assumes it.
-  always @* begin
-    if (LEMMA) begin
-      reset_order: assert (!apb_cleared || core_cleared || apb_reset);
-    end else begin
-      assume (!apb_cleared || core_cleared || apb_reset);
-    end
-    if (settled) begin
-      if (LEMMA) begin
-        no_error_answer: assert (!refusal_edge);
-      end else begin
-        assume (!refusal_edge);
-      end
-    end
-  end
-
-  // Hold the two copies equal flop by flop, but for the registers that take
-  // the error answer before the register file's first reset, so that the
-  // proof is inductive
-  always @* begin
-    if (!LEMMA && HELPERS) begin
-      core_equal_flops: assert (same_core);
-      if (apb_cleared) begin
-        answer_equal: assert (same_answer);
-      end
-    end
-  end
-
   // Compare the APB outputs and the controls to the core in every step, and
   // what the banks take while one is enabled
   always @* begin
-    if (!LEMMA && settled) begin
+    if (settled) begin
       apb_equal: assert (gold_prdata == mutant_prdata && gold_pready == mutant_pready &&
                          gold_pslverr == mutant_pslverr);
       core_equal: assert (gold_run == mutant_run && gold_bound == mutant_bound &&

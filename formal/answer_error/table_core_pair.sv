@@ -38,9 +38,6 @@ module table_core_pair (
   output logic [41:0]      mutant_table_write_data,
   output logic             mutant_input_valid,
   output logic             same_registers,
-  output logic             same_core,
-  output logic             same_answer,
-  output logic             refusal_taken,
   output logic             apb_reset,
   output logic             port_clk,
   output logic             core_reset
@@ -105,8 +102,8 @@ module table_core_pair (
   );
 
   // Every flop and latch of both copies that the outputs depend on, to
-  // start them in the same state and to compare them in the proof
-  assign same_core =
+  // start them in the same state
+  assign same_registers =
       gold.u_core_reset_sync.stage1 == mutant.u_core_reset_sync.stage1 &&
       gold.u_core_reset_sync.stage2 == mutant.u_core_reset_sync.stage2 &&
       gold.u_apb_reset_sync.stage1 == mutant.u_apb_reset_sync.stage1 &&
@@ -141,23 +138,11 @@ module table_core_pair (
       gold.u_input.frame_valid == mutant.u_input.frame_valid &&
       gold.u_input.sum_valid == mutant.u_input.sum_valid &&
       gold.u_input.out_valid == mutant.u_input.out_valid &&
-      gold.u_input.bound_core == mutant.u_input.bound_core;
-
-  // The register file reads the table port's error answer only in these
-  // registers
-  assign same_answer = gold.u_regs.pslverr == mutant.u_regs.pslverr &&
-                       gold.u_regs.prdata == mutant.u_regs.prdata &&
-                       gold.u_regs.table_address == mutant.u_regs.table_address &&
-                       gold.u_regs.table_data == mutant.u_regs.table_data;
-  assign same_registers = same_core && same_answer;
-
-  // The register file takes the error answer in these branches, as written
-  // in smd_regs: PSLVERR of the transfer, and the address step and read word
-  assign refusal_taken = gold.u_regs.rst_n && gold.u_regs.answer && !gold.u_regs.abort &&
-                         gold.u_regs.core_error &&
-                         ((!gold.u_regs.start && !gold.u_regs.finish) ||
-                          (!(gold.u_regs.finish && pwrite && !gold.u_regs.pslverr) &&
-                           gold.u_regs.command != 2'd3));
+      gold.u_input.bound_core == mutant.u_input.bound_core &&
+      gold.u_regs.pslverr == mutant.u_regs.pslverr &&
+      gold.u_regs.prdata == mutant.u_regs.prdata &&
+      gold.u_regs.table_address == mutant.u_regs.table_address &&
+      gold.u_regs.table_data == mutant.u_regs.table_data;
 
   assign apb_reset = !gold.u_regs.rst_n;
   assign port_clk = gold.u_table_port.port_clk;

@@ -1,7 +1,7 @@
 // Table path against its step_take mutant
 
 module step_take_check #(
-  parameter CORE_EDGES = 11,
+  parameter CORE_EDGES = 7,
   parameter CORE_RUNNING = 0,
   parameter LEMMA = 0,
   parameter HELPERS = 1
@@ -52,7 +52,8 @@ module step_take_check #(
   // Check once the register file and the table port have each taken their
   // reset on two edges in a row, which the reset synchronizers give only for
   // a reset pin held low. A single reset edge can come from the flops'
-  // power-up state. An edge takes the reset level of the step before it.
+  // power-up state. A flop takes at an edge the values of the step before,
+  // so the checks below read those.
   reg pclk_last = 1'b0;
   reg port_clk_last = 1'b0;
   reg apb_reset_last = 1'b0;
