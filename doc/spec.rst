@@ -787,23 +787,24 @@ copies. A survivor is answered by a port-level test where a port sequence
 can show it, and otherwise by a proof, run by hand (``formal/``), that it
 changes no compared output from reset on. Each proof runs the original and
 the mutated copy side by side and must pass by induction, with ``abc pdr``.
-Its clocks are free in phase and order, with at least 3 ``clk_core`` edges
-in every ``pclk`` period where both clocks are modelled, and every reset
-lasts at least 8 edges of both clocks. A time-out or an unknown result is
+Its clocks are free in phase and order, with at least 7 ``clk_core`` edges
+in every ``pclk`` period for ``step[0]`` and at least 3 for the proofs of
+the other draws, where both clocks are modelled, and every reset lasts at
+least 8 edges of both clocks. A time-out or an unknown result is
 not a pass, and every proof is seen to fail on a planted change that shows
 at its outputs. The default draw gives:
 
 ===============================  =======================  ================================================
 Survivor                         Configurations           Verdict
 ===============================  =======================  ================================================
-``step[0]`` stuck at 1 in        all                      see ``formal-step-take`` below
+``step[0]`` stuck at 1 in        all                      proved (``formal-step-take``)
 ``step == STEP_TAKE``
 (``smd_table_port.sv:105``)
 ``table_write`` stuck at 1 in    ``smd_slice_power``      caught by the ``apb`` run
 bank 7's write enable
 ``answer_error`` stuck at 0      ``smd_slice_lp``         caught by the ``core_reset`` run
-``~|request_bank`` stuck at 1    ``smd_slice_lp``         proved: no lane output changes
-in a lane's ``advance``                                   (``formal-lane-advance``)
+``~|request_bank`` stuck at 1    ``smd_slice_lp``         proved: no lane output that the slice reads
+in a lane's ``advance``                                   changes (``formal-lane-advance``)
 ``lane_read_hit`` stuck at 1     ``smd_slice_lp``         survives: it changes no port, and the gate
 for one lane and bank                                     activity check fails on it
 ===============================  =======================  ================================================
@@ -815,6 +816,12 @@ acknowledge has crossed, so no port shows the early load. The proof takes
 the table port, the register file and both reset synchronizers, with the
 bank data free, and compares ``prdata``, ``pready`` and ``pslverr`` in every
 step and the SRAM write data on edges where it is written.
+
+The lane proof compares the lane's requested bank, ``busy`` and result in
+every step and its request address while it requests a bank. With the
+``advance`` mutant the address differs after a reset edge that meets a
+waiting request, while ``request_bank`` is 0, and the crossbar and the
+address select do not read it then.
 
 The ``apb`` run loads all 2,048 table words and reads each twice, with the
 table data register holding another word's value before every read, so a

@@ -146,3 +146,7 @@ seconds, while other checks shared the machine::
 
 The mutants checks take about twice as long as in release 1.5, because the
 testbench's ``apb`` run reads every table word twice.
+
+On the commit that records ``signoff_1_5_1`` (``9c30d68``), with the
+testbench's offset test in, the command on a clean clone passed in
+14 minutes 48 seconds, while the release run of 1.5.1 shared the machine.

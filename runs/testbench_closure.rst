@@ -170,9 +170,15 @@ a copy with the mutant, every module renamed, side by side, and must end in
 a PASS of the formal tool. A counterexample, a time-out or an unknown result
 fails the target, and each proof has a planted change that shows at its
 compared outputs and must fail. The equivalence checker was tried first on
-the lane (``make formal-lane-advance-eqcheck``). It ended inconclusive at its
-budget of 600 s, with no relation found between the registers, so both
-proofs run on the open formal tools.
+the lane (``make formal-lane-advance-eqcheck``). It refuses the mutated RTL
+as its candidate, so the candidate is a gate netlist of it. With every
+output compared it reports a difference in ``request_address``, and with
+the address compared only while the lane requests it ended inconclusive at
+its budget of 600 s, with no relation found between the registers. Its job
+file cannot state a clock ratio or a minimum reset length, so the two-clock
+proof was not tried with it, and both proofs run on the open formal tools.
+Each clock is a free input that may rise, fall or stay in any step, and the
+clock gate latches are the project's model of the kit cell.
 
 ``step[0]`` stuck at 1 (``make formal-step-take``). The proof takes the
 table port, the register file and both reset synchronizers of each copy,
@@ -180,11 +186,16 @@ with ``held``, ``rate_err``, the APB inputs and the bank data free. It
 compares ``prdata``, ``pready``, ``pslverr``, the run bit, the bound, the
 rate clear and the bank enables in every step, and the SRAM write data and
 word on edges where a bank is written. The clocks are free in phase, with
-at least 11 ``clk_core`` edges in every ``pclk`` period (909 ps against
-10 ns), every reset is held for at least 8 edges of both clocks, and the
-comparison starts once both copies have taken their resets. A lemma on the
-two copies' registers is first proved by PDR, and the outputs are then
-proved equal by k-induction at depth 4. The planted change, ``step[0]``
+at least 7 ``clk_core`` edges in every ``pclk`` period (the specified clocks
+give 11, and the grade's 12), every reset is held for at least 8 edges of
+both clocks, and the comparison starts once both copies have taken their
+resets. A lemma on the original copy is first proved by PDR: the register
+file never takes a read answer, and no bank is written, while the two
+copies' data registers differ. The outputs are then proved equal by
+k-induction at depth 4 with the lemma assumed. The lemma mentions only the
+original copy, so assuming it removes no trace of the pair. At 6 core edges
+per period the lemma fails, because the handshake then answers a read with
+the acknowledge of the access before. The planted change, ``step[0]``
 stuck at 0 in the same expression, fails on ``data_equal``.
 
 ``~|request_bank`` stuck at 1 in ``advance`` (``make formal-lane-advance``).
@@ -195,7 +206,11 @@ the requested bank, ``busy`` and the result in every step, and the request
 address while the lane requests a bank, because the arbiter and the address
 select read it only then. With the address compared in every step the
 proof fails at a reset edge that meets a waiting request
-(``make formal-lane-advance-strict``). The lanes are one module with the
+(``make formal-lane-advance-strict``): the request gate is open for the
+reset, the mutant loads the next address and the original does not, and
+the two stay apart while ``request_bank`` is 0. That the crossbar and the
+address select read a lane's address only while it requests rests on
+reading ``smd_xbar`` and ``smd_arbiter``, and no proof covers it. The lanes are one module with the
 same connections, so the proof holds for any lane. The planted change,
 ``advance`` stuck at 0, fails in the first step.
 
@@ -204,16 +219,25 @@ The runs on commit ``aef2b13``, each on one core:
 ===============================  ==============================================  ======
 Target                           Result                                          Time
 ===============================  ==============================================  ======
-``formal-step-take``             lemma PASS (PDR), then every assertion proved   49 s
+``formal-step-take``             lemma PASS (PDR), then every assertion proved   43 s
                                  by k-induction
-``formal-step-take-planted``     counterexample on ``data_equal``, as required   1 s
+``formal-step-take-planted``     counterexample on ``data_equal``, as required   3 s
 ``formal-lane-advance``          every assertion proved (PDR)                    142 s
 ``formal-lane-advance-planted``  counterexample in the first step, as required   3 s
 ``formal-lane-advance-eqcheck``  inconclusive at the 600 s budget                 363 s
+``formal-answer-error``          port sequence found, ``PSLVERR`` differs        199 s
+``formal-answer-error-planted``  port sequence found for the planted change      203 s
 ===============================  ==============================================  ======
 
-The proof of ``answer_error`` stuck at 0 was dropped once the ``core_reset``
-run caught it. The proofs model the clocks as free edges with the rules
+The runs of ``formal-step-take`` and ``formal-answer-error`` are on commit
+``6629d36``, the lane's on ``aef2b13``. The ``answer_error`` search takes
+the register file, the table port and the input stage, a compliant APB
+master, exactly 11 core periods per ``pclk`` period and a free downstream
+busy bounded to 64 core cycles after a frame leaves the input stage. It
+finds the case that the ``core_reset`` run drives: ``CTRL.run`` pulsed
+twice, so that the core leaves the held state after the register file has
+sampled ``held``, then a table read, which ends with ``PSLVERR`` in the
+design and without it in the mutant. The proofs model the clocks as free edges with the rules
 above, so they cover every phase, but they leave out the scan mode
 (``scan_en`` is 0) and, for the lane, the arbiter's fairness.
 

@@ -61,7 +61,7 @@ charges less for a deselected edge gains less.
 | `smd_slice` (`signoff/smd_slice.toml`) | The frozen design: synthesis to the ECO stage, whose DEF and GDS are release 1.0's layout | The specification's limits, the outline | Floorplan, scan shift, four-state run, rebuilt release digests |
 | `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout (release 1.1, the hand-off before releases 1.3 and 1.4), as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
 | `smd_slice_1g2` (`signoff/smd_slice_1g2.toml`) | The 1.2 GHz grade: the same RTL laid out again for `clk_core` at 833 ps, in `build/grade` | Its own limits at 833 ps (the same budgets, uncertainty and outline, 7.2 G rings/s), pins and supplies equal to release 1.1's | `grade-check-floorplan`, `grade-check-layout`, `grade-check-pins`, `grade-scan-sim`, `grade-check-views` (with release 1.1's LEF as reference), `grade-top-trial`, the grade's crossbar and hold reports |
-| `smd_slice_lp` (`signoff/smd_slice_lp.toml`) | Release 1.5: release 1.4's SRAM and register clock gates and netlist, laid out again at 909 ps on release 1.1's die with power priced, in `build/pd` (`flow_pd/`), against the doubly patched copy of the RTL (`eco/sram_clock_gate.patch`, then `eco/register_clock_gate.patch`) and its synthesis | The limits of `smd_slice`, locked under its name, and power at line rate at most 27.0 mW | `lp-check-floorplan`, `lp-check-layout` (keep-out on M1 to M7), `lp-check-pins`, `lp-scan-sim`, `lp-xcheck`, `lp-check-views` (the LEF equal to release 1.1's), `lp-top-trial`, the crossbar, hold, SRAM path and gate enable reports, and `power-test-compare` (the power test against release 1.4's line rate) |
+| `smd_slice_lp` (`signoff/smd_slice_lp.toml`) | Release 1.5: release 1.4's SRAM and register clock gates and netlist, laid out again at 909 ps on release 1.1's die with power priced, in `build/pd` (`flow_pd/`), against the doubly patched copy of the RTL (`eco/sram_clock_gate.patch`, then `eco/register_clock_gate.patch`) and its synthesis | The limits of `smd_slice`, locked under its name, and power at line rate at most 27.0 mW | `lp-check-floorplan`, `lp-check-layout` (keep-out on M1 to M7), `lp-check-pins`, `lp-scan-sim`, `lp-xcheck`, `lp-check-views` (the LEF equal to release 1.1's), `lp-top-trial`, the crossbar, hold, SRAM path, gate enable and scan enable reports, and `power-test-compare` (the power test against release 1.4's line rate) |
 | `smd_slice_power` (`signoff/smd_slice_power.toml`), run by hand | Release 1.3: the SRAM clock gates as an ECO on the window stage's layout, in `build/power`, against the patched copy of the RTL (`eco/sram_clock_gate.patch`) and its synthesis | The same limits, locked under its name, power at most 27.0 mW, and a frozen table: ports, outline, pins, pin order and placement kept, no wire or via on V0, V7 to V9, M8 or M9; no cell moved, removed or resized, at most 32 added, at most 96 nets rerouted | `power-check-layout`, `power-scan-sim`, `power-xcheck`, `power-check-views` (the LEF equal to release 1.1's), `power-top-trial`, the crossbar and hold reports, the SRAM path report |
 
 All five include `signoff/smd_slice.common.toml`, which holds the port
@@ -89,7 +89,7 @@ run by hand (`signoff run signoff/smd_slice_power.toml`), with its miss in
 
 Figures come from the `smd_slice_lp` run of the whole sign-off run
 `signoff_1_5` (`runs/signoff_1_5.rst`) and the reports after it, unless
-the row names another run. Power is at line rate, at TT. Figures through
+the row names another run. Run `signoff_1_5_1` repeated them. Power is at line rate, at TT. Figures through
 the SRAMs are estimates, as below.
 
 | Target | Required | Result | Run |
@@ -100,6 +100,8 @@ the SRAMs are estimates, as below.
 | Hold at ports, no driver | every input passes at FF | +9.9 ps (`pwdata[25]`) | `make lp-hold-report` after `signoff_1_5` |
 | Hold at the SRAM inputs | met at FF | +20.9 ps worst (bank 1 `wd_in[31]`) | `make lp-sram-paths` after `signoff_1_5` |
 | Gate enables | every gate met at SS and FF, and reported | 158 gates, `ENA` setup +103.5 ps worst at SS, hold +38.8 ps worst at FF | `make lp-gate-enables` after `signoff_1_5` |
+| Scan enable | every `SE` pin of a scan flop or gate timed from `scan_en` at the 10 ns shift period | 8,754 pins; setup +9153.9 ps worst at SS, hold +27.1 ps worst at FF | `make lp-scan-enable` after `signoff_1_5_1` |
+| Gate activity | no clock gate opens with nothing to load, on the doubly patched RTL | 158 gates in 16 groups at 0, over the power test and the `workload` run | `make gate-activity` |
 | Slew at register and SRAM clock pins | within sign-off's limits | clock slew 29.2 ps; SRAM `clk` 43.0 to 43.4 ps at SS | `clocks` and `electrical` in `signoff_1_5`, `make lp-sram-paths` |
 | Throughput, latency | 6.6 G rings/s, 36 cycles | 6.6007 rings/ns, 34 cycles, on the doubly patched RTL | bench in `signoff_1_5` |
 | Die, SRAMs, pins, grid, keep-out | release 1.1's | LEF equal to release 1.1's byte for byte; 204 signal pins equal | `make lp-check-views`, `make lp-check-pins` |
@@ -276,12 +278,19 @@ The routed layout of the grade (`make grade-routed-image`, run
   `bench_dev/lp_mutants` and `bench_dev/power_mutants` in
   `runs/testbench_closure.rst`). `step[0]` stuck at 1
   (`smd_table_port.sv:105`) loads the table port's answer register one
-  edge early, which no port shows; its verdict is in
-  `runs/testbench_closure.rst`. `lane_read_hit` stuck at 1 for one lane
+  edge early, which no port shows, and `make formal-step-take` proves that
+  the register file's outputs stay equal with at least 7 `clk_core` edges
+  per `pclk` period; at 6 the design's own handshake can answer a read
+  with the acknowledge of the access before, which the specified clocks
+  (11 edges) exclude. `lane_read_hit` stuck at 1 for one lane
   and bank (`smd_slice_lp`) opens that lane's read and accumulator gates on
   every edge and changes no port. It also fires the RTL's
   `lane_read_while_busy`, which the mutants check does not simulate, and
   the gate activity check fails on it.
+- The proof of `~|request_bank` stuck at 1 in `advance` compares a lane's
+  request address only while it requests a bank. With the mutant the
+  address differs after a reset edge that meets a waiting request, and
+  that the crossbar does not read it then rests on reading the RTL.
 - The draws with seeds 2 and 3 on `smd_slice` and `smd_slice_lp` left 20
   survivors of 12 kinds (`runs/testbench_closure.rst`). One kind is now
   caught by the testbench, three are proved, four are gate enables held
@@ -446,8 +455,8 @@ record is `runs/testbench_closure.rst`.
   take 5.9 s in all on `smd_slice` and 13.0 s on the doubly patched copy.
 - Of release 1.5's five survivors, `table_write` and `answer_error` are now
   caught by the testbench, `~|request_bank` in `advance` and `step[0]` are
-  proved to change no output (`make formal-lane-advance` and `make
-  formal-step-take`, run by hand), and `lane_read_hit` stays a survivor
+  proved to change no output that the slice reads (`make
+  formal-lane-advance` and `make formal-step-take`, run by hand), and `lane_read_hit` stays a survivor
   that the gate activity check fails on.
 - The gate activity check (`make gate-activity`, in CI) counts, for each of
   the 158 clock gates of the doubly patched RTL, the edges on which it
