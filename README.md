@@ -273,10 +273,11 @@ The routed layout of the grade (`make grade-routed-image`, run
 - Hold at FF is +8.7 ps register to register. Flat timing at the top can
   read 4 to 6 ps worse than the block alone, which leaves 2.7 ps beyond
   the 6 ps kept for it.
-- In the default draw of the mutants check, two mutants survive with the
-  testbench of release 1.5.1 (runs `bench_dev/mutants`,
+- In the default draw of the mutants check, three mutants survive with the
+  testbench of release 1.5.1 (run `signoff_1_5_1`, and `bench_dev/mutants`,
   `bench_dev/lp_mutants` and `bench_dev/power_mutants` in
-  `runs/testbench_closure.rst`). `step[0]` stuck at 1
+  `runs/testbench_closure.rst`): `step[0]` in every configuration, and
+  `lane_read_hit` and `~|request_bank` in `smd_slice_lp`. `step[0]` stuck at 1
   (`smd_table_port.sv:105`) loads the table port's answer register one
   edge early, which no port shows, and `make formal-step-take` proves that
   the register file's outputs stay equal with at least 7 `clk_core` edges
