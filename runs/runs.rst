@@ -209,3 +209,8 @@ enable runs of release 1.5.1.
 
 .. _signoff_1_5_1: signoff_1_5_1.rst
 .. _testbench_closure: testbench_closure.rst
+
+``release_1_5_1`` is its recording commit judged with the release bars,
+which all four configurations passed.
+
+.. _release_1_5_1: release_1_5_1.rst

@@ -46,8 +46,9 @@ Release 1.5 is commit `2b88438`, which records run `signoff_1_5`. A second
 `make signoff` with `SIGNOFF_ARGS=--release` from a clean clone of it
 passed the release bars for all four configurations, `smd_slice_lp`'s
 power goal included, with the same figures (run `release_1_5`,
-`runs/release_1_5.rst`, 92 minutes 20 seconds). Release 1.5.1 is the
-commit that records run `signoff_1_5_1`.
+`runs/release_1_5.rst`, 92 minutes 20 seconds). Release 1.5.1 is commit
+`9c30d68`, which records run `signoff_1_5_1`, and its release run
+`release_1_5_1` passed the release bars for all four configurations.
 
 The SRAM gates' saving is what the kit's SRAM view charges: it draws
 1.345 pJ on every edge of an SRAM's clock whether the SRAM is selected or
@@ -476,7 +477,13 @@ gave SIGNOFF PASS for all four configurations (29, 30, 29 and 29 passed),
 rebuilt releases 1.0 to 1.5 byte for byte (check-releases 12 of 12), ran
 every own check and report, the scan enable report and the four-state
 run's planted faults among them, and left every figure of `runs/signoff.csv`
-as release 1.5 gave it. Release 1.5.1 is the commit that records that run.
+as release 1.5 gave it. Release 1.5.1 is commit `9c30d68`, which records
+that run. A second `make signoff` with `SIGNOFF_ARGS=--release` from a
+clean clone of it gave SIGNOFF PASS with the release bars for all four
+configurations (30, 31, 30 and 30 passed, record 19 of 19 each, the broken
+scan chains planted only at a release caught), with the same figures,
+check-releases 12 of 12 and every report passing, in 121 minutes 6 seconds
+(run `release_1_5_1`, `runs/release_1_5_1.rst`).
 
 ### Release 1.5
 
