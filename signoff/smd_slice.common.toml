@@ -1,5 +1,5 @@
-# The design's macros, scan, port budgets, crossings and outline, judged
-# the same in every configuration
+# The design's macros, scan, port budgets and crossings, judged the same in
+# every configuration; each configuration holds its own outline goals
 
 [[macro]]
 name = "fakeram_256x64"
@@ -105,14 +105,3 @@ reason = "the core copies BOUND only while held, and BOUND can be written only w
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]
 reason = "registers are word aligned and the slave ignores the protection type, as the interface specifies"
-
-# outline frozen with the RTL
-[[goal]]
-figure = "die_width_um"
-min = 154.818
-max = 154.818
-
-[[goal]]
-figure = "die_height_um"
-min = 162.0
-max = 162.0

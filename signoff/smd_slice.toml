@@ -74,3 +74,14 @@ fails = "bench:run/test=runstop"
 name = "review_row8"
 patch = "tests/faults/review_row8.patch"
 fails = "bench:run/test=core_reset"
+
+# release 1.1's outline, frozen with the RTL for releases 1.0 to 1.5
+[[goal]]
+figure = "die_width_um"
+min = 154.818
+max = 154.818
+
+[[goal]]
+figure = "die_height_um"
+min = 162.0
+max = 162.0

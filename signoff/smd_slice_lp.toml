@@ -157,3 +157,14 @@ patch = "tests/faults/review_row17.patch"
 build = "make lp-rtl"
 command = "make lp-bench"
 says = "bench: apb          FAIL"
+
+# release 1.1's outline, frozen with the RTL for releases 1.0 to 1.5
+[[goal]]
+figure = "die_width_um"
+min = 154.818
+max = 154.818
+
+[[goal]]
+figure = "die_height_um"
+min = 162.0
+max = 162.0

@@ -134,3 +134,14 @@ patch = "tests/faults/power_enable_unknown.patch"
 build = "make power-rtl"
 command = "make power-xcheck"
 says = "sram_enable_known"
+
+# release 1.1's outline, frozen with the RTL for releases 1.0 to 1.5
+[[goal]]
+figure = "die_width_um"
+min = 154.818
+max = 154.818
+
+[[goal]]
+figure = "die_height_um"
+min = 162.0
+max = 162.0

@@ -74,3 +74,14 @@ build = "rm build/flow/window/smd_slice.spef"
 command = "make -o build/flow/final/smd_slice.gds crossbar-report"
 says = "so the routed wires have no parasitics"
 needs = ["build/flow/window/smd_slice.odb", "build/flow/window/smd_slice.spef", "build/flow/final/smd_slice.def"]
+
+# release 1.1's outline, frozen with the RTL for releases 1.0 to 1.5
+[[goal]]
+figure = "die_width_um"
+min = 154.818
+max = 154.818
+
+[[goal]]
+figure = "die_height_um"
+min = 162.0
+max = 162.0
