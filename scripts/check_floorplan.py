@@ -10,9 +10,10 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Utilization of the placed core. The outline is sized for 46% from the
-# synthesized cells; scan flops, taps and repair buffers may add up to the
-# upper bound.
+# Utilization of the placed core. The hand-off's outline is sized for 46%
+# from the synthesized cells; scan flops, taps and repair buffers may add up
+# to the upper bound. A layout with an outline of its own sets both in its
+# settings (target_utilization, placed_utilization_band).
 TARGET_UTILIZATION = 46.0
 UTILIZATION_BAND = (46.0, 54.0)
 BASIS_TOLERANCE = 0.5
@@ -268,12 +269,19 @@ def main():
                  f"core {width:.3f} x {height:.3f} um, height over width {aspect:.3f} (allowed {ASPECT_RANGE[0]} to {ASPECT_RANGE[1]})")
 
     # Utilization
+    target = 100.0 * float(settings.get("target_utilization", TARGET_UTILIZATION / 100.0))
+    band = UTILIZATION_BAND
+    if "placed_utilization_band" in settings:
+        band = tuple(float(value) for value in settings["placed_utilization_band"].split())
+        if len(band) != 2:
+            raise Unreadable(f"placed_utilization_band is '{settings['placed_utilization_band']}', not two numbers")
+    print(f"NOTE  utilization goals: basis {target:.1f} +/- {BASIS_TOLERANCE}, placed {band[0]} to {band[1]}", flush=True)
     master = settings["macro_master"]
     macros = {name: item for name, item in components.items() if item["master"] == master}
     area = sum((item["box"][2] - item["box"][0]) * (item["box"][3] - item["box"][1]) for item in components.values())
     utilization = 100.0 * area / (width * height)
-    report.check("utilization", UTILIZATION_BAND[0] <= utilization <= UTILIZATION_BAND[1],
-                 f"{utilization:.2f}% of the core for cells, taps and SRAMs (allowed {UTILIZATION_BAND[0]} to {UTILIZATION_BAND[1]})")
+    report.check("utilization", band[0] <= utilization <= band[1],
+                 f"{utilization:.2f}% of the core for cells, taps and SRAMs (allowed {band[0]} to {band[1]})")
     if args.floorplan:
         basis = read_def(args.floorplan, sizes, unplaced=True)
         cells = sum((item["box"][2] - item["box"][0]) * (item["box"][3] - item["box"][1])
@@ -282,10 +290,10 @@ def main():
         basis_text = f"synthesized cells and SRAMs fill {basis_utilization:.2f}% of the core"
         if args.fixed_die:
             print(f"NOTE  utilization basis: {basis_text}, on a die taken from another release, so not held "
-                  f"to {TARGET_UTILIZATION} +/- {BASIS_TOLERANCE}", flush=True)
+                  f"to {target:.1f} +/- {BASIS_TOLERANCE}", flush=True)
         else:
-            report.check("utilization basis", abs(basis_utilization - TARGET_UTILIZATION) <= BASIS_TOLERANCE,
-                         f"{basis_text} (target {TARGET_UTILIZATION} +/- {BASIS_TOLERANCE})")
+            report.check("utilization basis", abs(basis_utilization - target) <= BASIS_TOLERANCE,
+                         f"{basis_text} (target {target:.1f} +/- {BASIS_TOLERANCE})")
 
     # SRAM edges and orientation
     pattern = re.compile(settings["bank_pattern"])
