@@ -25,15 +25,16 @@ ci: model-test signoff-function ci-flow xcheck xcheck-faults power-xcheck power-
 	@echo "ci: every step passed"
 
 # Whole sign-off: every layout, the project's own checks, the command on the
-# frozen design, the window stage, the 1.2 GHz grade and the power-driven
-# layout, then the reports that read their parasitics
+# frozen design, the window stage, the 1.2 GHz grade, the power-driven
+# layout and the compact derivative, then the reports that read their
+# parasitics
 # The layouts of releases 1.3 and 1.4 are rebuilt and held to their digests,
 # but they are not judged again: release 1.5 supersedes them.
 # smd_slice_power can be run by hand, and the own checks of release 1.4's
 # layout with LP_CHECKED=lp.
 SIGNOFF_FULL_CORES ?= 8
 SIGNOFF_ARGS ?=
-SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2 smd_slice_lp
+SIGNOFF_CONFIGS := smd_slice smd_slice_window smd_slice_1g2 smd_slice_lp smd_slice_compact
 .PHONY: signoff own-checks signoff-reports check-releases
 own-checks: check-floorplan check-layout scan-sim xcheck xcheck-faults check-views top-trial
 	@echo "own-checks: every check passed"
@@ -41,15 +42,15 @@ own-checks: check-floorplan check-layout scan-sim xcheck xcheck-faults check-vie
 # Rebuilt layouts of the releases, by digest
 check-releases:
 	$(PYTHON) scripts/check_releases.py --digests signoff/released_layouts.txt --folder flow=$(B) --folder grade=$(GB) --folder power=$(PB) \
-		--folder lp=$(LB) --folder pd=$(PDB)
+		--folder lp=$(LB) --folder pd=$(PDB) --folder compact=$(CB)
 
 signoff: layout $(B)/eco/smd_slice.gds views grade-layout grade-views power-layout lp-synth lp-layout pd-layout \
-		pd-views
-	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks lp-own-checks
+		pd-views compact-layout compact-views
+	$(MAKE) --no-print-directory check-releases own-checks grade-own-checks lp-own-checks compact-own-checks
 	@status=0; for config in $(SIGNOFF_CONFIGS); do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_FULL_CORES) $(SIGNOFF_ARGS) || status=1; \
 	done; exit $$status
-	$(MAKE) --no-print-directory signoff-reports grade-signoff-reports lp-signoff-reports
+	$(MAKE) --no-print-directory signoff-reports grade-signoff-reports lp-signoff-reports compact-signoff-reports
 
 signoff-reports: crossbar-report hold-report
 	@echo "signoff-reports: every report written"
@@ -84,6 +85,9 @@ include tools/lp.mk
 # checks of the register-gated configuration, which judge it
 include scripts/power_test.mk tools/power_test.mk
 include tools/pd.mk tools/lp_checks.mk
+
+# The compact derivative, in a build folder of its own, and its own checks
+include tools/compact.mk tools/compact_checks.mk
 
 # SRAM paths before and after the gates, each on its own run's parasitics
 .PHONY: power-sram-paths

@@ -1,0 +1,1 @@
+../flow_pd/detail_route.tcl

@@ -1,0 +1,1 @@
+../flow_pd/scan_stitch.tcl
