@@ -15,7 +15,7 @@ COMPACT_SETTINGS ?= flow/settings.tcl flow_1g2/settings.tcl flow_lp/settings.tcl
 COMPACT_KEEPOUT_LAYERS := M1 M2 M3 M4 M5 M6 M7
 # Keep-out in block coordinates (um), from the integration notes' section
 # on the compact derivative
-COMPACT_KEEPOUT := 41.958 60.480 56.958 75.480
+COMPACT_KEEPOUT := 36.936 60.480 51.936 75.480
 
 .PHONY: compact-check-floorplan compact-check-layout compact-check-pins compact-scan-sim compact-check-views \
 	compact-top-trial compact-crossbar-report compact-hold-report compact-sram-paths compact-gate-enables \
