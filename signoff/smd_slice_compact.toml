@@ -46,10 +46,12 @@ command = "make -o build/compact/place/smd_slice.odb compact-check-floorplan"
 says = "keep-out cells: 1 cells overlap it"
 needs = ["build/compact/place/smd_slice.def", "build/compact/floorplan/smd_slice.def"]
 
-# the hand-off's settings, with their 46% basis and band, on the derivative
+# the hand-off's settings, with their 46% basis, read at the end of the
+# derivative's own
 [[fault]]
 name = "compact_handoff_utilization"
-command = "make -o build/compact/place/smd_slice.odb compact-check-floorplan COMPACT_SETTINGS=flow/settings.tcl"
+build = "cat flow/settings.tcl >> flow_compact/settings.tcl"
+command = "make -o build/compact/place/smd_slice.odb compact-check-floorplan"
 says = "FAIL  utilization basis"
 needs = ["build/compact/place/smd_slice.def", "build/compact/floorplan/smd_slice.def"]
 
