@@ -532,3 +532,67 @@ and the make includes.
        clocks, setup at SS and hold at FF.
      - ``make lp-scan-enable`` in ``make signoff``, failing on an untimed
        pin, and ``make lp-scan-enable-fault`` at a 0.5 ns period
+   * - 30
+     - Every configuration includes the shared sign-off include, which held
+       release 1.1's die width and height as goals with the minimum equal
+       to the maximum. Included files add up, so a derivative on a smaller
+       die fails both goals, and leaving the include out drops the scan,
+       crossing and SRAM entries.
+     - High
+     - The two outline goals move from the shared include into the five
+       configurations that keep release 1.1's die, and
+       ``smd_slice_compact`` holds its own width and height.
+     - The goals check of every judged configuration in the whole sign-off
+       run, each on its own die
+   * - 31
+     - The floorplan check held every layout to a placed utilization of 46
+       to 54% and a synthesized basis of 46 +/- 0.5%, which the derivative's
+       outline fails at about 63% and 69%.
+     - Medium
+     - The check reads the starting utilization (``target_utilization``)
+       and the placed band (``placed_utilization_band``) from the layout's
+       settings. The hand-off's 46% stays the default and stands for
+       releases 1.0 to 1.5.
+     - ``make compact-check-floorplan`` in ``make signoff``, and the fault
+       ``compact_handoff_utilization``, which runs the check on the
+       hand-off's settings and fails
+   * - 32
+     - No kit library has a multiplexer, so a spare set that asks for one
+       finds no cell. Sign-off does not trace the scan chains, so a spare
+       flop that no chain visits would break full scan unseen, and a
+       ``dont_touch`` flop keeps the tree builder from clocking it.
+     - Medium
+     - The spare set names the kit's cells (``INVx2``, ``BUFx2``,
+       ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+       ``TIEHIx1``, ``TIELOx1``). Each cluster has one ``SDFHx1`` on
+       ``clk_core`` with its data tied low and without ``dont_touch``,
+       stitched into a chain by location.
+     - ``make compact-check-layout`` (count per cluster, fault
+       ``compact_missing_spare``), the scan shift simulation through the
+       chains with the spare flops, the floorplan check's chain count, and
+       equivalence in the whole sign-off run
+   * - 33
+     - The half-density box of release 1.5 is given in release 1.1's die
+       coordinates. On the compact die it would cover part of the north
+       channel and the read-data pins of bank 3, away from the corner that
+       it was meant to relieve.
+     - Low
+     - Every setting that carries release 1.1's die coordinates (core, pin
+       plan, relief box, keep-out place) is set again for the new outline,
+       and a box of reduced density stands only where the derivative's own
+       global route overflowed.
+     - The global route of ``make compact-layout``, which stops on any
+       overflow, and the congestion record of each attempt
+       (``runs/compact_layout.rst``)
+   * - 34
+     - Release 1.5's floorplan, pin and grid stages are links through
+       ``flow_lp/`` to ``flow_1g2/``, and release 1.5 reads
+       ``tools/power_pricing.tcl`` and ``scripts/power_test_vcd.py``. A
+       change made for the derivative in any of them would change the
+       layouts of releases 1.2, 1.4 and 1.5.
+     - Low
+     - The derivative has its own floorplan, pin, grid, placement, repair
+       and global route scripts in ``flow_compact/``, and no file that a
+       released layout reads changes.
+     - ``make check-releases`` (12 of 12 for releases 1.0 to 1.5) in the
+       whole sign-off run

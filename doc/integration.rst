@@ -595,6 +595,74 @@ controller aligned to ``clk_core``. A launch from ``pclk`` is not timed.
 The earlier releases have no such report, and their ``scan_en`` change
 must still be timed flat or made with the clocks stopped.
 
+Release 1.6, the compact derivative
+-----------------------------------
+
+``smd_slice_compact`` is release 1.5's netlist laid out again on a smaller
+die, for a DSP floorplan that wants a denser slice. Its RTL, gates,
+ports, registers, cycles and firmware rules are release 1.5's, but its
+outline, pins, supply straps and keep-out place are its own, so it is
+not pin-compatible with release 1.5: a top that takes it must place the
+block again and route to its pins. Release 1.5 stays the hand-off at
+release 1.1's outline. ``make compact-views`` writes the derivative's
+views to ``build/compact/views/`` under the same file names as release
+1.1's.
+
+==============================  ======================  ======================
+Figure                          Release 1.5             Derivative
+==============================  ======================  ======================
+Die, width x height             154.818 x 162.000 um    128.790 x 136.080 um
+Die area                        25,080.5 um2            17,525.7 um2
+Monitor keep-out (block)        (51.840, 73.440) to     (36.936, 60.480) to
+                                (66.840, 88.440) um     (51.936, 75.480) um
+Power at line rate              26.84 mW                27.13 mW
+Static drop, worst rail         0.55%                   0.41%
+Setup at SS                     +36.4 ps                +37.1 ps
+Hold at FF                      +10.1 ps                +7.8 ps
+==============================  ======================  ======================
+
+The derivative saves 7,554.8 um2 a slice, 302,192 um2 (0.30 mm2) for the
+40 slices of the DSP. It draws 0.29 mW more than release 1.5 at line
+rate, 11.4 mW more for 40 slices, and misses the project's goal of
+27.0 mW by 0.13 mW (``runs/compact_layout.rst``). The figures are those
+of run ``compact_t16`` on the layout that ``make compact-layout``
+rebuilds. The drop is taken with the SRAMs at their line-rate power,
+2.27 mW each, above the 1.5 mW that the supply plan assumed.
+
+The pins keep release 1.1's edges, layers and order along each edge, on
+track, and neighbours stay at least 0.096 um apart:
+
+======  =====  ====  ==========================  ==================================================
+Edge    Layer  Pins  Pin centres (um)            Clock and reset pins (um)
+======  =====  ====  ==========================  ==================================================
+West    M4     51    y = 49.692 to 84.300        ``clk_core`` at y = 59.436, ``rst_core_n`` at 84.300
+East    M4     44    y = 49.692 to 85.644
+South   M5     109   x = 5.004 to 123.756        ``pclk`` at x = 75.420, ``presetn`` at 69.324,
+                                                 ``scan_en`` at 45.036
+======  =====  ====  ==========================  ==================================================
+
+Take the coordinates from the derivative's LEF. ``make
+compact-check-pins`` holds every pin to its release 1.1 edge and order,
+and ``make compact-top-trial`` places the block from its LEF with a
+stand-in monitor in the keep-out above and the M8 and M9 grid. The M7
+straps are the supply pins as before. Every piece of them is longer than
+the top's 10.8 um M8 pitch, so each is crossed by an M8 strap of its own
+net, and the straps stop 0.1 um clear of the keep-out.
+
+The derivative carries 18 clusters of spare cells for a later change in
+metal only, one per tile of about 25 um that holds logic. Each cluster
+has an ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``,
+``OAI21x1``, ``AO22x1``, ``TIEHIx1`` and ``TIELOx1`` with their inputs on
+the cluster's own tie-low net and their outputs open, and one ``SDFHx1``
+on ``clk_core`` with its data tied low, on a scan chain. A multiplexer is
+the ``AO22x1`` with the ``INVx2`` on its select. The flop draws power on
+every clock edge, 0.025 mW for the 18, and its scan output feeds the next
+flop of its chain, so a change that takes it must stitch the chain again.
+The spare list below is written by ``make compact-spare-list`` from the
+final DEF.
+
+.. include:: spare_cells.rst
+
 Power at line rate
 ------------------
 
@@ -612,6 +680,7 @@ Release                  Clock        Line rate   SRAMs       Static drop     Ru
 1.3                      1.1 GHz      32.35 mW    18.19 mW    0.37%, 0.36%    ``line_smd_slice_power``
 1.4                      1.1 GHz      27.48 mW    18.18 mW    0.32%, 0.32%    ``signoff_1_4``
 1.5                      1.1 GHz      26.84 mW    18.17 mW    0.55%, 0.53%    ``signoff_1_5``
+1.6 (derivative)         1.1 GHz      27.13 mW    18.17 mW    0.41% worst     ``compact_t16``
 =======================  ===========  ==========  ==========  ==============  ========================
 
 The drop is given for ``VDD`` and ``VSS``. As history, the whole-test means

@@ -723,6 +723,109 @@ The sign-off configuration holds the die to these figures as goals. After
 the freeze, an RTL change needs a reason from a report, a review or a
 failing test, and the run records name it.
 
+Compact derivative
+------------------
+
+``smd_slice_compact`` (release 1.6) lays the doubly patched netlist of
+release 1.5 out again on a smaller die, for a DSP floorplan that wants a
+denser slice. The RTL, the netlist, the ports, the clocks and the modes are
+release 1.5's. Release 1.5 keeps its outline and stays the hand-off at 46%.
+The derivative's core is sized from the measured synthesized cell area of
+that netlist and the SRAMs, with the keep-out inside the core:
+
+    core area = (4,687.0 + 5,617.9 um2) / 0.628 = 16,409 um2
+
+============================================  ===========================
+Quantity                                      Value
+============================================  ===========================
+Synthesized cells, doubly patched netlist     4,687.0 um2
+SRAMs (8 x 16.72 x 42 um)                     5,617.9 um2
+Core, width x height                          124.470 x 131.760 um
+Core area, height over width                  16,400.2 um2, 1.059
+Starting utilization                          62.83%
+Die, 2.16 um outside the core                 128.790 x 136.080 um
+Die area                                      17,525.7 um2 (69.9% of 25,080.5)
+Rows left by banks, halos and keep-out        9,076.2 um2
+Synthesized cells in those rows               51.6%
+Placed utilization band of the check          62.0 to 72.0%
+============================================  ===========================
+
+The width is a whole number of sites (2,305) and the height of rows (488),
+and both edges of the core are multiples of 2.16 um from the die corner, so
+the SRAMs' M4 pins stay on track. The floorplan stage fails if the
+utilization of its core is more than 0.5 points from the 62.8% in its
+settings, and the floorplan check holds the placed layout to its own band.
+The die saves 7,554.8 um2 a slice, 0.302 mm2 for the 40 slices of the DSP.
+
+The floorplan follows the data flow as the hand-off's does, but it is set
+again for the smaller core, not scaled:
+
+* The west and east pairs of banks stand in the core's corners, so that the
+  middle band between them is 47.8 um high and carries the ring input, the
+  lanes and the index output. The north and south pairs face each other
+  across 20 um channels, a little left of the middle (52% of the width),
+  which leaves 20.0 um to the west pairs and 17.6 um to the east pairs.
+* The keep-out stands at mid-height with its centre at 34% of the width,
+  (36.936, 60.480) to (51.936, 75.480) um in the die. It blocks placement
+  and M1 to M7, the grid included. At the hand-off's 38% its east edge fell
+  on the pin edge of banks 2 and 7, and the global route overflowed there.
+* The pins keep release 1.1's edge and order along each edge, on M4 (west
+  and east) and M5 (south), on track, written by ``scripts/pin_order.py``
+  into ``flow_compact/pins.tcl``. Each pin's place along its edge is
+  release 1.1's scaled to the new edge, and neighbours stay at least two
+  tracks (0.096 um) apart. The derivative is not pin-compatible with
+  release 1.5.
+* Global placement aims at a density of 0.70. A 6 um ring round the
+  keep-out is placed at 40%, and five boxes at 50%, each where a global
+  route overflowed without it (``runs/compact_layout.rst``).
+* Global routing keeps 15% of the tracks on M4 to M7 for the detailed
+  router, against 25% in release 1.5, and 45% and 35% on M2 and M3.
+
+.. figure:: images/units_compact.png
+   :width: 60%
+
+   Placed cells of the compact derivative colored by unit
+
+The supply grid has release 1.5's rails and straps on M1, M2, M5, M6 and
+M7, fitted to the new core by the grid generator, and the straps stop
+0.1 um clear of the keep-out. The grid stage fails unless every SRAM is
+crossed by at least two M5 straps of each net (it has six) and every M7
+strap piece is longer than the top's 10.8 um M8 pitch.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries spare cells for a later change in metal only. The
+core is cut into 5 by 5 tiles of about 25 um, and each tile that holds
+logic area gets one cluster in a row at the free point nearest its centre,
+placed after global placement (18 clusters). Each cluster holds:
+
+===============  =======================  ==========================================
+Role             Cell                     Connection
+===============  =======================  ==========================================
+``inv``          ``INVx2_ASAP7_75t_L``    inputs on the tie net, output open
+``buf``          ``BUFx2_ASAP7_75t_L``    inputs on the tie net, output open
+``nand2``        ``NAND2x1_ASAP7_75t_L``  inputs on the tie net, output open
+``nor2``         ``NOR2x1_ASAP7_75t_L``   inputs on the tie net, output open
+``aoi21``        ``AOI21x1_ASAP7_75t_L``  inputs on the tie net, output open
+``oai21``        ``OAI21x1_ASAP7_75t_L``  inputs on the tie net, output open
+``ao22``         ``AO22x1_ASAP7_75t_L``   inputs on the tie net, output open
+``tiehi``        ``TIEHIx1_ASAP7_75t_L``  output open
+``tielo``        ``TIELOx1_ASAP7_75t_L``  output open
+``flop``         ``SDFHx1_ASAP7_75t_L``   ``D`` on the tie net, ``clk_core``, on a
+                                          scan chain
+``tie``          ``TIELOx1_ASAP7_75t_L``  drives the cluster's tie net
+===============  =======================  ==========================================
+
+The kit has no multiplexer, so a multiplexer is built from the ``ao22``
+and the ``inv`` on the select. Instances are named
+``spare_COLUMN_ROW_ROLE`` and the tie net ``spare_COLUMN_ROW_tie_net``.
+Every spare but the flop is ``dont_touch``, and repair leaves the tie nets
+alone. The flop is not, so that the clock tree reaches it and the scan
+stitch takes it into a chain by location. The spares take 0.36% of the
+standard-cell area. ``scripts/spare_list.py`` writes their list from the
+DEF, and the layout check fails on a cluster that lacks a role.
+
 Verification
 ------------
 
