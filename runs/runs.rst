@@ -59,6 +59,8 @@ Run                    Netlist                         Stage reached       WNS (
 `lp_power_driven`_     RTL 4, unpriced, attempt 4      sign-off, timing    +39.5     0         +9.0       0         --     --
 `signoff_1_5`_         RTL 4, power-driven             sign-off, whole     +36.4     0         +10.1      0         0      --
 `release_1_5`_         RTL 4, power-driven             sign-off, release   +36.4     0         +10.1      0         0      --
+`compact_layout`_      RTL 4, compact die, a1          global route, fail  +30.9     0         --         43        --     --
+`compact_layout`_      RTL 4, compact die, t16         sign-off, whole     +37.1     0         +7.8       0         0      11,504
 =====================  ==============================  ==================  ========  ========  =========  ========  =====  ==========
 
 RTL 1 is the first RTL with all its modules. RTL 2 is the next version, in
@@ -214,3 +216,11 @@ enable runs of release 1.5.1.
 which all four configurations passed.
 
 .. _release_1_5_1: release_1_5_1.rst
+
+``compact_layout`` records the layout of the compact derivative
+``smd_slice_compact`` (release 1.6): the attempts at global route on its
+own outline, the placement against the plan, the sign-off run
+``compact_t16`` on the committed layout, with its power miss, and the
+attempts on the power.
+
+.. _compact_layout: compact_layout.rst

@@ -9,11 +9,25 @@ frame order, to the FEC de-interleaver. The tables are loaded over APB4.
 The block holds 20 lanes, a bank arbiter and crossbar, a reorder buffer
 and the register file.
 
-![Routed layout of smd_slice](doc/images/routed.png)
+<p>
+<img src="doc/images/routed_lp.png" alt="Routed layout of release 1.5, the hand-off" width="48%">
+<img src="doc/images/routed_compact.png" alt="Routed layout of the compact derivative, release 1.6" width="40%">
+</p>
 
-The routed layout of releases 1.1 and 1.1.1 (`make routed-image`, the
-layout of run `signoff_1_1_1`), with the monitor keep-out empty on every
-layer left of centre.
+Left, the hand-off: the routed layout of release 1.5 on release 1.1's die
+of 154.818 x 162.000 um (`make lp-routed-image`, the layout of run
+`signoff_1_5`). Right, at the same scale, the compact derivative of
+release 1.6 on 128.790 x 136.080 um (`make compact-routed-image`, the
+layout of run `compact_t16`). Both keep the monitor keep-out empty on
+every layer left of centre.
+
+Release 1.6 adds `smd_slice_compact`, a derivative that lays release
+1.5's netlist out on 70% of its die (17,525.7 um2 against 25,080.5),
+for a DSP floorplan that wants a denser slice, with spare cells for a
+later change in metal only. It saves 0.30 mm2 over the 40 slices of the
+DSP and draws 27.13 mW at line rate, 0.13 mW over the project's goal of
+27.0 mW (Known limits). It is not pin-compatible with release 1.5, which
+stays the hand-off.
 
 The block is handed off as release 1.5.1, whose RTL, netlists, layouts and
 views are release 1.5's. Release 1.5.1 closes gaps in the verification:
@@ -63,21 +77,24 @@ charges less for a deselected edge gains less.
 | `smd_slice_window` (`signoff/smd_slice_window.toml`) | The window stage's layout (release 1.1, the hand-off before releases 1.3 and 1.4), as an ECO on the frozen design | The same limits, locked under its name, and a frozen table: ports, netlist, clock tree, placement, base layers, outline, pin order and signal pins kept, no wire or via on V0, V7 to V9, M8 or M9; no cell added, removed, resized or moved, at most 84 nets rerouted | Keep-out and layout (`check-layout`), `check-views`, the top trial, the crossbar and hold reports |
 | `smd_slice_1g2` (`signoff/smd_slice_1g2.toml`) | The 1.2 GHz grade: the same RTL laid out again for `clk_core` at 833 ps, in `build/grade` | Its own limits at 833 ps (the same budgets, uncertainty and outline, 7.2 G rings/s), pins and supplies equal to release 1.1's | `grade-check-floorplan`, `grade-check-layout`, `grade-check-pins`, `grade-scan-sim`, `grade-check-views` (with release 1.1's LEF as reference), `grade-top-trial`, the grade's crossbar and hold reports |
 | `smd_slice_lp` (`signoff/smd_slice_lp.toml`) | Release 1.5: release 1.4's SRAM and register clock gates and netlist, laid out again at 909 ps on release 1.1's die with power priced, in `build/pd` (`flow_pd/`), against the doubly patched copy of the RTL (`eco/sram_clock_gate.patch`, then `eco/register_clock_gate.patch`) and its synthesis | The limits of `smd_slice`, locked under its name, and power at line rate at most 27.0 mW | `lp-check-floorplan`, `lp-check-layout` (keep-out on M1 to M7), `lp-check-pins`, `lp-scan-sim`, `lp-xcheck`, `lp-check-views` (the LEF equal to release 1.1's), `lp-top-trial`, the crossbar, hold, SRAM path, gate enable and scan enable reports, and `power-test-compare` (the power test against release 1.4's line rate) |
+| `smd_slice_compact` (`signoff/smd_slice_compact.toml`) | Release 1.6: release 1.5's netlist laid out again at 909 ps on a die of its own (128.790 x 136.080 um) with spare cells, in `build/compact` (`flow_compact/`), against the doubly patched copy of the RTL and its synthesis | The limits of `smd_slice_lp` with the die at most 17,556 um2, locked under its name, power at line rate at most 27.0 mW, its own die width and height | `compact-check-floorplan` (its own 62.8% basis and band), `compact-check-layout` (keep-out on M1 to M7, spares per cluster), `compact-check-pins` (edge and order against release 1.1's), `compact-scan-sim`, `lp-xcheck`, `compact-check-views`, `compact-top-trial`, the crossbar, hold, SRAM path, gate enable and scan enable reports, and `compact-power-test` (the power test against its own line rate) |
 | `smd_slice_power` (`signoff/smd_slice_power.toml`), run by hand | Release 1.3: the SRAM clock gates as an ECO on the window stage's layout, in `build/power`, against the patched copy of the RTL (`eco/sram_clock_gate.patch`) and its synthesis | The same limits, locked under its name, power at most 27.0 mW, and a frozen table: ports, outline, pins, pin order and placement kept, no wire or via on V0, V7 to V9, M8 or M9; no cell moved, removed or resized, at most 32 added, at most 96 nets rerouted | `power-check-layout`, `power-scan-sim`, `power-xcheck`, `power-check-views` (the LEF equal to release 1.1's), `power-top-trial`, the crossbar and hold reports, the SRAM path report |
 
-All five include `signoff/smd_slice.common.toml`, which holds the port
-budgets, scan, crossings and outline goals, and give their own modes and
-SDC. Every locked limits file takes power and the static drop over the
+All six include `signoff/smd_slice.common.toml`, which holds the port
+budgets, scan and crossings, and give their own modes, SDC and outline
+goals: release 1.1's die width and height in the five that keep it, the
+derivative's own in `smd_slice_compact`. Every locked limits file takes power and the static drop over the
 steady window of dense frames of the testbench's `workload` run, so power
-is power at line rate. `make signoff` builds the five layouts once, checks
+is power at line rate. `make signoff` builds the six layouts once, checks
 that the rebuilt ECO-stage and final DEF and GDS equal releases 1.0's and
 1.1's, the grade's final ones release 1.2's, the power ECO's final ones
-release 1.3's and the register-gated layout's final ones release 1.4's
-(`make check-releases`, digests in `signoff/released_layouts.txt`), runs
-the own checks of releases 1.1, 1.2 and 1.5 and the configurations
-`smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then
-the reports on the parasitics of the window stage, the grade and the
-power-driven layout. Releases 1.3 and 1.4 are superseded: their layouts
+release 1.3's, the register-gated layout's final ones release 1.4's and
+the power-driven layout's release 1.5's (`make check-releases`, digests in
+`signoff/released_layouts.txt`), runs the own checks of releases 1.1, 1.2,
+1.5 and 1.6 and the configurations `smd_slice`, `smd_slice_window`,
+`smd_slice_1g2`, `smd_slice_lp` and `smd_slice_compact`, then the reports
+on the parasitics of the window stage, the grade, the power-driven layout
+and the derivative. Releases 1.3 and 1.4 are superseded: their layouts
 are rebuilt and held to their digests but not judged again.
 `smd_slice_power`, which fails its power goal at line rate, is left for a
 run by hand (`signoff run signoff/smd_slice_power.toml`), with its miss in
@@ -85,6 +102,34 @@ run by hand (`signoff run signoff/smd_slice_power.toml`), with its miss in
 `LP_CHECKED=lp`.
 
 ## Targets and results
+
+### The compact derivative `smd_slice_compact`, release 1.6
+
+Figures come from run `compact_t16`, `signoff run
+signoff/smd_slice_compact.toml` on the layout that `make compact-layout`
+rebuilds, and from the reports after it (`runs/compact_layout.rst`).
+Power is at line rate, at TT.
+
+| Target | Required | Result | Run |
+|---|---|---|---|
+| Die area | at most 17,556 um2 (70% of release 1.5's), height over width 1.0 to 1.2 | 17,525.7 um2, 128.790 x 136.080 um; core 124.470 x 131.760 um, 1.059 | `compact_t16` |
+| Starting utilization | derived from the synthesized cells and SRAMs, within 0.5 points | 62.83% against 62.8% (4,687.0 + 5,617.9 um2 in 16,400.2 um2); placed 69.1% in a band of 62 to 72% | `make compact-check-floorplan` |
+| Power at line rate | at most 27.0 mW (the project's goal) | **27.125 mW, missed** (SRAMs 18.17, registers 3.76, clock gates and tree 2.37); 26.839 mW in release 1.5 | `compact_t16` |
+| Clock `clk_core` | 909 ps, setup at SS at least +25 ps in both modes | +37.1 ps (func), +520.1 ps (shift) | `compact_t16` |
+| Hold at FF | at least +6 ps register to register, every input without a driver passing | +7.8 ps (table port to bank 2's `wd_in[0]`); inputs without drivers +8.1 ps (`pwdata[21]`) | `make compact-hold-report` |
+| Gate enables | the 158 gates met and reported | `ENA` setup +122.6 ps worst at SS, hold +51.3 ps worst at FF | `make compact-gate-enables` |
+| Scan enable | every `SE` pin timed at the 10 ns shift period | 8,772 pins; setup +9154.8 ps at SS, hold +43.4 ps at FF | `make compact-scan-enable` |
+| Slew at register clock pins | within sign-off's limits | 27.7 ps at TT, at most 60 | `compact_t16` |
+| Global-route overflow | 0 | 0 after the full route and after hold repair | global route stage |
+| SLVT share | at most 25% of cells | 3.0% | place stage, `make compact-check-layout` |
+| Static IR drop | at most 3% per rail, SRAMs at line rate | 0.41% worst rail (0.55% in release 1.5) | `compact_t16` |
+| Pins | release 1.1's edge and order, on track | 204 of 204 | `make compact-check-pins` |
+| Keep-out | empty on M1 to M7 | no cell, wire or via | `make compact-check-layout` |
+| Spare cells | a cluster per tile of about 25 um, at most 2% of the cell area | 18 clusters of 11 cells, 0.36% | `make compact-check-layout` |
+| Scan | every chain shifts, spare flops included | 9 chains, 8,614 flops (18 spares) | `make compact-scan-sim` |
+| Equivalence | the layout's netlist against the doubly patched RTL | pass, spare flops included | `compact_t16` |
+| DRC, LVS | clean | pass | `compact_t16` |
+| Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 310 of 310 strap crossings, 8 of 8 monitor nets from M8 | `make compact-top-trial` |
 
 ### The 1.1 GHz grade laid out for power, release 1.5
 
@@ -268,6 +313,29 @@ The routed layout of the grade (`make grade-routed-image`, run
 
 ## Known limits
 
+- The compact derivative misses the project's power goal: 27.125 mW at
+  line rate against at most 27.0 mW (run `compact_t16`), 0.286 mW above
+  release 1.5. The lanes' accumulator and read registers spread over the
+  smaller die's middle band, and the clock subtrees behind their gates
+  hold 274 buffers against release 1.5's 176. The recovery's aim, the
+  relief boxes, the placement density and the tree's slew were tried
+  without a gain larger than the 0.07 mW spread between two layouts of
+  the same plan (`runs/compact_layout.rst`). The miss stands in
+  `tb/pending`, so `smd_slice_compact` signs off OPEN, not PASS, and its
+  release bars cannot pass.
+- The derivative's hold at FF is +7.8 ps register to register (the table
+  port into bank 2's write data), 1.8 ps above the 6 ps kept for flat
+  timing at the top.
+- The derivative is not pin-compatible with release 1.5: its pins keep
+  release 1.1's edges and order on a smaller die, so a top must place it
+  again. Its 18 spare flops are clocked on every edge (0.025 mW) and sit
+  on the scan chains, so a change that takes one must stitch its chain
+  again.
+- The scan stitch marks a synchronizer's first stage by the cone of its
+  data input, and the floorplan check also by name. In one layout that
+  was tried for the derivative the stitch ended the `pclk` chain on
+  `u_regs.u_core_reset_sync.stage1`, and the check failed it. The
+  committed layouts pass, and the check stops any layout that does not.
 - The SRAM view is typical only, so paths, power and drop through the SRAMs
   are estimates. Each SRAM draws 3.1 mW in that view, above the 1.5 mW that
   the plan assumed.
@@ -722,7 +790,7 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make ci` | The test command: model tests, sign-off's function checks (lock, design, bench, coverage, mutants) of the RTL, of the patched copy of release 1.3 and of the doubly patched copy of release 1.4, with the four-state run of each copy and its planted faults, the gate activity check and its planted faults, and the flow through placement with its floorplan check, equivalence and early sign-off |
 | `make layout` | Synthesis to GDS in `build/flow/final/` |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and the SS and FF timing models in `build/flow/views/` |
-| `make signoff` | The five layouts and the views of releases 1.1, 1.2 and 1.5, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2` and `smd_slice_lp`, then the crossbar, hold, SRAM path, gate enable and scan enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
+| `make signoff` | The six layouts and the views of releases 1.1, 1.2, 1.5 and 1.6, the release digests, the own checks, the whole sign-off run of `smd_slice`, `smd_slice_window`, `smd_slice_1g2`, `smd_slice_lp` and `smd_slice_compact`, then the crossbar, hold, SRAM path, gate enable and scan enable reports on their parasitics (`SIGNOFF_ARGS=--record` or `--release` pass on to the command) |
 | `make check-views` | The timing models and the LEF against the routed block |
 | `make check-releases` | The rebuilt ECO-stage and final DEF and GDS against the digests of releases 1.0 and 1.1, the grade's against release 1.2's, the power ECO's against release 1.3's, the register-gated layout's against release 1.4's, and the power-driven layout's against release 1.5's |
 | `make top-trial` | A small top from the views with a stand-in monitor in the keep-out, routed and checked (`TOP_VIEWS=` another views folder) |
@@ -740,6 +808,11 @@ Make `build/` a link to a folder outside the checkout, for example
 | `make xcheck-faults` | The four-state run on a planted assertion, an unanswered transfer and an unknown output, each of which must fail without the pass line |
 | `make gate-activity` / `make gate-activity-fault` / `make gate-activity-open` | Every clock gate's openings with nothing to load on the doubly patched RTL, and the same check on planted enables, which must fail |
 | `make formal-step-take` (and the other `formal-` targets of `formal/formal.mk` and `formal/second_draw/second_draw.mk`) | The proofs of surviving mutants, run by hand, each with a planted change that must fail |
+| `make compact-layout` / `make compact-views` | Release 1.6: the compact derivative to GDS in `build/compact/final/`, and its views in `build/compact/views/` |
+| `make compact-own-checks` | The derivative's own checks: floorplan against its own utilization, layout with the keep-out on M1 to M7 and the spares per cluster, pins by edge and order against release 1.1, scan shift through the spare flops, the four-state run, views, top trial |
+| `make compact-signoff-reports` | After a whole run: the crossbar, hold, SRAM path, gate enable and scan enable reports and the power test, on `smd_slice_compact`'s parasitics and power |
+| `make compact-spare-list` | The spare list of the final DEF, `doc/spare_cells.rst` |
+| `make compact-units-image` / `make compact-routed-image` | The derivative's placed cells by unit and its routed layout in `doc/images/` |
 | `make lp-gate-image` / `make lp-routed-image` | The pictures of release 1.5's clock gates and of its routed layout in `doc/images/` |
 | `make bench` / `make bench-lanes` | The testbench in Verilator, at the committed LANES or at 12 and 20 |
 | `make model-test` / `make model-search` | Reference model tests and the lane occupancy search |
@@ -754,3 +827,4 @@ Make `build/` a link to a folder outside the checkout, for example
 - `runs/runs.rst`: every run that decided something
 - `runs/power_line_rate.rst` and `runs/lp_layout.rst`: power at line rate of every release, and the attempts of release 1.4
 - `runs/lp_power_driven.rst`: release 1.4's layout broken down further, the power test, and the attempts of release 1.5
+- `runs/compact_layout.rst`: the attempts of the compact derivative, its placement against the plan and its power by part
