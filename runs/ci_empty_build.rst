@@ -150,3 +150,8 @@ testbench's ``apb`` run reads every table word twice.
 On the commit that records ``signoff_1_5_1`` (``9c30d68``), with the
 testbench's offset test in, the command on a clean clone passed in
 14 minutes 48 seconds, while the release run of 1.5.1 shared the machine.
+
+Release 1.6 adds the compact derivative's make includes, which CI reads
+but does not build. The command on a clean clone of ``580f8b1``, with the
+same environment and a new build folder, passed in 14 minutes 19 seconds,
+while the record run of 1.6 shared the machine.
