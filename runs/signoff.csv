@@ -33,6 +33,23 @@ smd_slice_1g2,setup_slack_ns,0.056857
 smd_slice_1g2,synth_cells,35888
 smd_slice_1g2,timed_endpoints,35320
 smd_slice_1g2,wire_length_um,316797
+smd_slice_compact,bench_clean_latency_cycles,34
+smd_slice_compact,bench_grings_per_s,6.6007
+smd_slice_compact,bench_workload_window_end_ns,6728.51
+smd_slice_compact,bench_workload_window_start_ns,4808.7
+smd_slice_compact,cell_area_um2,5806.31
+smd_slice_compact,core_area_um2,16400.2
+smd_slice_compact,die_area_um2,17525.7
+smd_slice_compact,excepted_endpoints,488
+smd_slice_compact,exceptions,7
+smd_slice_compact,hold_slack_ns,0.007775
+smd_slice_compact,max_delays_ns,0.909
+smd_slice_compact,period_ns,0.909
+smd_slice_compact,power_mw,27.125
+smd_slice_compact,setup_slack_ns,0.037143
+smd_slice_compact,synth_cells,28316
+smd_slice_compact,timed_endpoints,35742
+smd_slice_compact,wire_length_um,315083
 smd_slice_lp,bench_clean_latency_cycles,34
 smd_slice_lp,bench_grings_per_s,6.6007
 smd_slice_lp,bench_workload_window_end_ns,6728.51
