@@ -624,9 +624,8 @@ Hold at FF                      +10.1 ps                +7.8 ps
 The derivative saves 7,554.8 um2 a slice, 302,192 um2 (0.30 mm2) for the
 40 slices of the DSP. It draws 0.29 mW more than release 1.5 at line
 rate, 11.4 mW more for 40 slices, and misses the project's goal of
-27.0 mW by 0.13 mW (``runs/compact_layout.rst``). The figures are those
-of run ``compact_t16`` on the layout that ``make compact-layout``
-rebuilds. The drop is taken with the SRAMs at their line-rate power,
+27.0 mW by 0.13 mW (``runs/compact_layout.rst``). The figures come from
+the ``smd_slice_compact`` run of the whole sign-off run ``signoff_1_6``. The drop is taken with the SRAMs at their line-rate power,
 2.27 mW each, above the 1.5 mW that the supply plan assumed.
 
 The pins keep release 1.1's edges, layers and order along each edge, on
@@ -680,7 +679,7 @@ Release                  Clock        Line rate   SRAMs       Static drop     Ru
 1.3                      1.1 GHz      32.35 mW    18.19 mW    0.37%, 0.36%    ``line_smd_slice_power``
 1.4                      1.1 GHz      27.48 mW    18.18 mW    0.32%, 0.32%    ``signoff_1_4``
 1.5                      1.1 GHz      26.84 mW    18.17 mW    0.55%, 0.53%    ``signoff_1_5``
-1.6 (derivative)         1.1 GHz      27.13 mW    18.17 mW    0.41% worst     ``compact_t16``
+1.6 (derivative)         1.1 GHz      27.13 mW    18.17 mW    0.41%, 0.38%    ``signoff_1_6``
 =======================  ===========  ==========  ==========  ==============  ========================
 
 The drop is given for ``VDD`` and ``VSS``. As history, the whole-test means

@@ -18,7 +18,7 @@ Left, the hand-off: the routed layout of release 1.5 on release 1.1's die
 of 154.818 x 162.000 um (`make lp-routed-image`, the layout of run
 `signoff_1_5`). Right, at the same scale, the compact derivative of
 release 1.6 on 128.790 x 136.080 um (`make compact-routed-image`, the
-layout of run `compact_t16`). Both keep the monitor keep-out empty on
+layout of run `signoff_1_6`). Both keep the monitor keep-out empty on
 every layer left of centre.
 
 Release 1.6 adds `smd_slice_compact`, a derivative that lays release
@@ -45,13 +45,14 @@ configuration, over the steady window of dense frames of sign-off's
 so a top placed and routed for 1.1 or 1.4 takes release 1.5 without moving
 a wire.
 
-The whole sign-off run `signoff_1_5_1`, made by `make signoff` from a
+The whole sign-off run `signoff_1_6`, made by `make signoff` from a
 clean clone in an empty build folder, gave SIGNOFF PASS for `smd_slice`
 (release 1.0), `smd_slice_window` (release 1.1), `smd_slice_1g2` (release
 1.2, the 1.2 GHz grade) and `smd_slice_lp` (release 1.5) in both modes at
 SS, TT and FF, with the planted faults and the project's own checks
 passing, rebuilt releases 1.0 to 1.5 byte for byte, and repeated every
-figure of run `signoff_1_5`. Releases 1.3
+figure of run `signoff_1_5`. It gave SIGNOFF OPEN for `smd_slice_compact`
+(release 1.6), whose power goal alone is open. Releases 1.3
 (`smd_slice_power`, 32.35 mW at line rate) and 1.4 (27.48 mW) are
 superseded: `make signoff` rebuilds their layouts and checks their digests
 but no longer judges them.
@@ -105,30 +106,30 @@ run by hand (`signoff run signoff/smd_slice_power.toml`), with its miss in
 
 ### The compact derivative `smd_slice_compact`, release 1.6
 
-Figures come from run `compact_t16`, `signoff run
-signoff/smd_slice_compact.toml` on the layout that `make compact-layout`
-rebuilds, and from the reports after it (`runs/compact_layout.rst`).
-Power is at line rate, at TT.
+Figures come from the `smd_slice_compact` run of the whole sign-off run
+`signoff_1_6` (`runs/signoff_1_6.rst`) and from the reports after it.
+They equal those of run `compact_t16` on the same DEF
+(`runs/compact_layout.rst`). Power is at line rate, at TT.
 
 | Target | Required | Result | Run |
 |---|---|---|---|
-| Die area | at most 17,556 um2 (70% of release 1.5's), height over width 1.0 to 1.2 | 17,525.7 um2, 128.790 x 136.080 um; core 124.470 x 131.760 um, 1.059 | `compact_t16` |
+| Die area | at most 17,556 um2 (70% of release 1.5's), height over width 1.0 to 1.2 | 17,525.7 um2, 128.790 x 136.080 um; core 124.470 x 131.760 um, 1.059 | `signoff_1_6` |
 | Starting utilization | derived from the synthesized cells and SRAMs, within 0.5 points | 62.83% against 62.8% (4,687.0 + 5,617.9 um2 in 16,400.2 um2); placed 69.1% in a band of 62 to 72% | `make compact-check-floorplan` |
-| Power at line rate | at most 27.0 mW (the project's goal) | **27.125 mW, missed** (SRAMs 18.17, registers 3.76, clock gates and tree 2.37); 26.839 mW in release 1.5 | `compact_t16` |
-| Clock `clk_core` | 909 ps, setup at SS at least +25 ps in both modes | +37.1 ps (func), +520.1 ps (shift) | `compact_t16` |
+| Power at line rate | at most 27.0 mW (the project's goal) | **27.125 mW, missed** (SRAMs 18.17, registers 3.76, clock gates and tree 2.37); 26.839 mW in release 1.5 | `signoff_1_6`, `compact_layout` |
+| Clock `clk_core` | 909 ps, setup at SS at least +25 ps in both modes | +37.1 ps (func), +520.1 ps (shift) | `signoff_1_6` |
 | Hold at FF | at least +6 ps register to register, every input without a driver passing | +7.8 ps (table port to bank 2's `wd_in[0]`); inputs without drivers +8.1 ps (`pwdata[21]`) | `make compact-hold-report` |
 | Gate enables | the 158 gates met and reported | `ENA` setup +122.6 ps worst at SS, hold +51.3 ps worst at FF | `make compact-gate-enables` |
 | Scan enable | every `SE` pin timed at the 10 ns shift period | 8,772 pins; setup +9154.8 ps at SS, hold +43.4 ps at FF | `make compact-scan-enable` |
-| Slew at register clock pins | within sign-off's limits | 27.7 ps at TT, at most 60 | `compact_t16` |
+| Slew at register clock pins | within sign-off's limits | 27.7 ps at TT, at most 60 | `signoff_1_6` |
 | Global-route overflow | 0 | 0 after the full route and after hold repair | global route stage |
 | SLVT share | at most 25% of cells | 3.0% | place stage, `make compact-check-layout` |
-| Static IR drop | at most 3% per rail, SRAMs at line rate | 0.41% worst rail (0.55% in release 1.5) | `compact_t16` |
+| Static IR drop | at most 3% per rail, SRAMs at line rate | 0.415% on VDD, 0.385% on VSS (0.55% worst rail in release 1.5) | `signoff_1_6` |
 | Pins | release 1.1's edge and order, on track | 204 of 204 | `make compact-check-pins` |
 | Keep-out | empty on M1 to M7 | no cell, wire or via | `make compact-check-layout` |
 | Spare cells | a cluster per tile of about 25 um, at most 2% of the cell area | 18 clusters of 11 cells, 0.36% | `make compact-check-layout` |
 | Scan | every chain shifts, spare flops included | 9 chains, 8,614 flops (18 spares) | `make compact-scan-sim` |
-| Equivalence | the layout's netlist against the doubly patched RTL | pass, spare flops included | `compact_t16` |
-| DRC, LVS | clean | pass | `compact_t16` |
+| Equivalence | the layout's netlist against the doubly patched RTL | pass, spare flops included | `signoff_1_6` |
+| DRC, LVS | clean | pass | `signoff_1_6` |
 | Top trial | block reached through its views | 0 router violations, 208 of 208 nets whole, V7 on 310 of 310 strap crossings, 8 of 8 monitor nets from M8 | `make compact-top-trial` |
 
 ### The 1.1 GHz grade laid out for power, release 1.5
@@ -314,7 +315,7 @@ The routed layout of the grade (`make grade-routed-image`, run
 ## Known limits
 
 - The compact derivative misses the project's power goal: 27.125 mW at
-  line rate against at most 27.0 mW (run `compact_t16`), 0.286 mW above
+  line rate against at most 27.0 mW (run `signoff_1_6`), 0.286 mW above
   release 1.5. The lanes' accumulator and read registers spread over the
   smaller die's middle band, and the clock subtrees behind their gates
   hold 274 buffers against release 1.5's 176. The recovery's aim, the
@@ -507,6 +508,42 @@ The routed layout of the grade (`make grade-routed-image`, run
   of `smd_slice_power`).
 
 ## Release
+
+### Release 1.6
+
+Release 1.6 adds the compact derivative `smd_slice_compact` and changes
+nothing in releases 1.0 to 1.5: no file that their layouts read has
+changed, and every released layout rebuilds byte for byte. The record is
+`runs/compact_layout.rst`.
+
+- The derivative lays release 1.5's doubly patched netlist out on a die
+  of 128.790 x 136.080 um, 17,525.7 um2 against the goal of at most
+  17,556 um2, sized from the synthesized cells (4,687.0 um2) and the SRAMs
+  (5,617.9 um2) at a starting utilization of 62.8%. It saves 7,554.8 um2 a
+  slice and 0.30 mm2 over 40 slices.
+- Its floorplan, pin plan, supply grid, placement, repair and global route
+  scripts are its own, in `flow_compact/`. The banks stand in the corners
+  and face their pins to the logic, the keep-out sits at 34% of the width,
+  and the pins keep release 1.1's edges and order. Five boxes at half
+  density stand where its own global route overflowed.
+- It carries 18 clusters of spare cells with a scan flop each, on the
+  chains, listed in `doc/spare_cells.rst` and checked per cluster.
+- The release 1.1 die width and height goals moved from the shared
+  sign-off include into the five configurations that keep that die, and
+  the floorplan check reads a layout's own utilization goals.
+- Setup is +37.1 ps at SS, hold +7.8 ps at FF, the static drop 0.415%, and
+  power at line rate 27.125 mW, which misses the goal of 27.0 mW by
+  0.125 mW (Known limits, `tb/pending`).
+
+The whole run `signoff_1_6` (`make signoff SIGNOFF_ARGS=--record` from a
+clean clone of `580f8b1`, `runs/signoff_1_6.rst`, 127 minutes 36 seconds)
+gave SIGNOFF PASS for `smd_slice`, `smd_slice_window`, `smd_slice_1g2`
+and `smd_slice_lp` (29, 30, 29 and 29 passed) with every figure of release
+1.5, and SIGNOFF OPEN for `smd_slice_compact` (28 passed, the power goal
+open). It rebuilt releases 1.0 to 1.5 byte for byte (check-releases 12 of
+12) and passed every own check and report of the five configurations.
+Release 1.6 is commit `b8e9814`, which records that run and adds the
+derivative's final DEF and GDS to the release digests (14 files).
 
 ### Release 1.5.1
 
