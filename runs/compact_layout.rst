@@ -128,7 +128,9 @@ Run ``compact_t16`` is ``signoff run signoff/smd_slice_compact.toml`` on
 the layout of attempt t16, which ``make compact-layout`` rebuilds. It
 passed every check but three: the power goal, one planted fault whose
 entry had no build step (mended since) and the record, which needs the
-whole run's ``--record``.
+whole run's ``--record``. The whole run ``signoff_1_6`` rebuilt the same
+DEF (``76d5b0b1``) from a clean clone and repeated every figure below,
+with the static drop at 0.415% on VDD and 0.385% on VSS.
 
 ==================================  =================  =================  ===================
 Figure                              Release 1.5        Derivative         Run
