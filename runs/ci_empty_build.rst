@@ -155,3 +155,6 @@ Release 1.6 adds the compact derivative's make includes, which CI reads
 but does not build. The command on a clean clone of ``580f8b1``, with the
 same environment and a new build folder, passed in 14 minutes 19 seconds,
 while the record run of 1.6 shared the machine.
+After the record run, the command on a clean clone of ``18bd0f2``, with
+the release digests of 1.6 in, passed in 14 minutes 50 seconds, while the
+release run of 1.6 shared the machine.
