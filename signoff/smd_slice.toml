@@ -47,7 +47,8 @@ says = "differs from the released file"
 needs = ["build/flow/eco/smd_slice.def", "build/flow/eco/smd_slice.gds", "build/flow/final/smd_slice.def",
          "build/flow/final/smd_slice.gds", "build/grade/final/smd_slice.def", "build/grade/final/smd_slice.gds",
          "build/power/final/smd_slice.def", "build/power/final/smd_slice.gds", "build/lp/final/smd_slice.def",
-         "build/lp/final/smd_slice.gds", "build/pd/final/smd_slice.def", "build/pd/final/smd_slice.gds"]
+         "build/lp/final/smd_slice.gds", "build/pd/final/smd_slice.def", "build/pd/final/smd_slice.gds",
+         "build/compact/final/smd_slice.def", "build/compact/final/smd_slice.gds"]
 
 # design review rows brought back
 [[fault]]
