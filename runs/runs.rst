@@ -224,3 +224,12 @@ own outline, the placement against the plan, the sign-off run
 attempts on the power.
 
 .. _compact_layout: compact_layout.rst
+
+``signoff_1_6`` is the whole run of the five configurations from a clean
+clone with the compact derivative, and ``release_1_6`` its recording
+commit judged with the release bars, in which ``smd_slice_compact``
+failed its power goal and ``smd_slice`` one fault entry, mended and
+judged again.
+
+.. _signoff_1_6: signoff_1_6.rst
+.. _release_1_6: release_1_6.rst

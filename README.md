@@ -545,6 +545,20 @@ open). It rebuilt releases 1.0 to 1.5 byte for byte (check-releases 12 of
 Release 1.6 is commit `b8e9814`, which records that run and adds the
 derivative's final DEF and GDS to the release digests (14 files).
 
+The release run `release_1_6` (`make signoff SIGNOFF_ARGS=--release` from a
+clean clone of `b8e9814`, `runs/release_1_6.rst`, 135 minutes 46 seconds)
+held all 14 release files to their digests and passed every own check. It
+gave SIGNOFF PASS with the release bars for `smd_slice_window`,
+`smd_slice_1g2` and `smd_slice_lp` (31, 30 and 30 passed, record 19 of 19
+each), SIGNOFF FAIL for `smd_slice_compact` on its power goal alone, and
+SIGNOFF FAIL for `smd_slice`, whose planted fault `released_layout_changed`
+did not copy the derivative's new release files. Commit `5609f1e` mends
+that entry, and `smd_slice` judged again from a clean clone of it with the
+release bars gave SIGNOFF PASS (30 passed, faults 9 of 9). The reports ran
+after the command by hand and passed. CI from a clean clone with an empty
+HOME passed on `580f8b1` (14 minutes 19 seconds) and `18bd0f2` (14 minutes
+50 seconds).
+
 ### Release 1.5.1
 
 Release 1.5.1 closes gaps in the verification of release 1.5 and changes no
