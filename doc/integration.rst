@@ -112,7 +112,7 @@ edges between frames, because a closer frame is dropped, and the
 de-interleaver must take an index in every cycle in which ``idx_valid`` is
 high, consecutive cycles included. The APB master must drive ``pstrb`` as
 4'b1111 on every write and must accept wait states, because a table access
-holds ``pready`` low for typically four to six ``pclk`` cycles.
+or clear holds ``pready`` low for three to six ``pclk`` cycles.
 ``paddr[1:0]`` and ``pprot`` are ignored.
 
 Monitor keep-out
@@ -295,10 +295,10 @@ Reset           Takes effect                        Keeps                       
                 is low, ``ring_valid`` is ignored,                                  ``CTRL.run`` is 1. Frames at the
                 ``rate_err`` is cleared and the                                     first and second edges are
                 core is held                                                        ignored
-``presetn``     At the third rising ``pclk`` edge   The table, and ``rate_err``,    The first transfer with its
-                after the pin falls. Every          which lives in the core.        setup phase at the third rising
-                register takes its reset value, so  Frames in flight complete with  ``pclk`` edge after the pin
-                ``CTRL.run`` is 0 and the core      the bound they were accepted    rises is served
+``presetn``     At the third rising ``pclk`` edge   The table, and ``rate_err``,    A transfer decided at the third
+                after the pin falls. Every          which lives in the core.        rising ``pclk`` edge after the
+                register takes its reset value, so  Frames in flight complete with  pin rises is served
+                ``CTRL.run`` is 0 and the core      the bound they were accepted
                 drains and holds                    with
 Both            Every register and the core take    The table                       As for each reset alone
                 their reset state
@@ -307,13 +307,15 @@ Both            Every register and the core take    The table                   
 During a core reset ``STATUS.held`` and ``STATUS.core_reset`` both read 1,
 two to three ``pclk`` edges after the core enters reset, and table accesses
 and clears of ``rate_err`` end with ``PSLVERR``. A table access or clear
-that is waiting for the core when the core enters reset also ends with
-``PSLVERR``, and a table write ended in this way may already have changed
-its word. After ``presetn``, when the core has become held, ``STATUS.held``
-reads 1 again from the fifth rising ``pclk`` edge after the pin rises, and
-a ``BOUND`` or table access that completes before that edge ends with
-``PSLVERR``. A table write whose request the core has already seen when
-``presetn`` falls completes.
+that is waiting for the core when ``STATUS.core_reset`` comes to read 1, as
+when the core enters reset or when ``presetn`` ends before ``rst_core_n``,
+also ends with ``PSLVERR``, and a table write ended in this way may already
+have changed its word. After ``presetn``, when the core has become held by
+then, a ``STATUS`` read decided at the fifth rising ``pclk`` edge after the
+pin rises, or later, shows ``STATUS.held`` at 1, and a ``BOUND`` or table
+access decided before that edge ends with ``PSLVERR``. A table write or
+clear of ``rate_err`` that is waiting for the core when ``presetn`` falls
+takes effect in the core, although the transfer gets no answer.
 
 Neither reset clears the table. After ``presetn`` alone, repeat steps 2, 4
 and 5 of the sequence below to restore ``BOUND`` and start the datapath.
@@ -335,8 +337,8 @@ change ``BOUND``, only while the core is held:
 #. Write ``BOUND``.
 #. Write ``CTRL`` = 1.
 
-A ``TABLE_CMD`` transfer waits for the core, typically four to six ``pclk``
-cycles, so a full load takes about 1,728 x 12 ``pclk`` cycles (0.2 ms). Any
+A ``TABLE_CMD`` transfer waits three to six ``pclk`` cycles for the core,
+so a full load takes about 1,728 x 12 ``pclk`` cycles (0.2 ms). Any
 transfer that ends with ``PSLVERR`` changed nothing, except a table write cut
 off by a core reset, which may have changed its word. After a ``PSLVERR``,
 go back to step 2 and write that bank again from its first word. You can

@@ -10,9 +10,9 @@ ports and in the registers. It is written to verify from.
 Ports
 -----
 
-======================  =====  ==========  =====  ==============================================
+======================  =====  ==========  =====  ==========================================================
 Port                    Dir    Clock       Edge   Function
-======================  =====  ==========  =====  ==============================================
+======================  =====  ==========  =====  ==========================================================
 ``clk_core``            in     \-          west   Core clock, 909 ps
 ``rst_core_n``          in     async       west   Core reset, active low
 ``ring_frame[47:0]``    in     clk_core    west   Ring decisions, ring p is ``ring_frame[2p+1:2p]``
@@ -29,13 +29,13 @@ Port                    Dir    Clock       Edge   Function
 ``pwdata[31:0]``        in     pclk        south
 ``pstrb[3:0]``          in     pclk        south  Must be 4'b1111 on a write
 ``pprot[2:0]``          in     pclk        south  Ignored
-``prdata[31:0]``        out    pclk        south  Zero outside the access phase of a read
+``prdata[31:0]``        out    pclk        south  Zero outside the access phase of a read, see APB transfers
 ``pready``              out    pclk        south  Low outside the access phase, see APB transfers
 ``pslverr``             out    pclk        south  Low unless ``pready`` is high
 ``scan_en``             in     both        south  Scan shift enable, 0 in functional mode
 ``scan_in[8:0]``        in     both        south  Chains 0 to 7 in ``clk_core``, 8 in ``pclk``
 ``scan_out[8:0]``       out    both        south  Chain outputs, 0 in the RTL
-======================  =====  ==========  =====  ==============================================
+======================  =====  ==========  =====  ==========================================================
 
 Neither stream has backpressure. Every output is driven from a register.
 
@@ -139,14 +139,14 @@ that its registered answer is ready in the first access cycle (``psel`` and
 the ``pclk`` side, complete in the first access cycle, with ``pready``
 high. A register write takes effect at the edge that completes it. A table
 access (TABLE_CMD) and a clear of ``rate_err`` pass to the core by a
-four-phase handshake, and ``pready`` stays low until the core answers,
-typically four to six ``pclk`` cycles. A refused transfer ends with
+four-phase handshake, and ``pready`` stays low for three to six ``pclk``
+cycles, until the core answers. A refused transfer ends with
 ``pslverr`` high and changes nothing.
 
 ``pready``, ``pslverr`` and ``prdata`` are registered. A master that leaves
-a waiting transfer when ``presetn`` falls can therefore see ``pready`` (and
-``pslverr`` or ``prdata``) high for one cycle outside the access phase, in
-the two ``pclk`` cycles before the reset takes effect. Outside that window
+a transfer in its access phase when ``presetn`` falls can therefore see
+``pready`` (and ``pslverr`` or ``prdata``) high outside the access phase in
+both ``pclk`` cycles before the reset takes effect. Outside that window
 they are low, and ``prdata`` is zero, except in the access phase.
 
 A transfer ends with ``PSLVERR`` in these cases:
@@ -160,9 +160,10 @@ A transfer ends with ``PSLVERR`` in these cases:
 * a write of ``TABLE_CMD`` whose bits 1:0 are other than 1 or 2;
 * a table access that the core refuses because it is not held;
 * a write of 1 to ``STATUS.rate_err`` while ``STATUS.core_reset`` reads 1;
-* a table access or clear that is waiting for the core when the core
-  enters reset. A table write ended in this way may already have changed
-  its word.
+* a table access or clear that is waiting for the core when
+  ``STATUS.core_reset`` comes to read 1, as when the core enters reset or
+  when ``presetn`` ends before ``rst_core_n``. A table write ended in this
+  way may already have changed its word.
 
 A table write stores ``{TABLE_DATA_HI, TABLE_DATA_LO}`` at ``TABLE_ADDR``.
 A table read loads the word's bits 41:0 into ``TABLE_DATA_HI`` and
@@ -181,8 +182,11 @@ state, and runs, on the first edge at which it sees ``CTRL.run`` high through
 its synchronizer. A frame presented at that same edge is accepted. It
 drains on the first edge at which it sees ``CTRL.run`` low: no frame is
 accepted from that edge on, and every accepted frame still completes with the
-bound that it was accepted with. The core becomes held once the input stage,
-dispatcher, lanes, reorder buffer and output register are all empty. While
+bound that it was accepted with. The core becomes held at the second
+``clk_core`` edge after the edge that loads the output register with the
+last index, or at the edge after the drain edge if that is later. By then
+the input stage, dispatcher, lanes, reorder buffer and output register are
+all empty. While
 draining it ignores ``CTRL.run``, so a core that saw run low always becomes
 held and copies ``BOUND`` before it accepts another frame.
 
@@ -242,13 +246,16 @@ and withdraws its request before the core leaves reset.
   accepted with.
 * resets the ``pclk`` view of ``STATUS`` to 0. It does not clear
   ``rate_err``, which lives in the core, so ``STATUS.rate_err`` reads the
-  core's level again two ``pclk`` edges after the reset ends. When the core has become
-  held by then, ``STATUS.held`` reads 1 again from the fifth rising edge of
-  ``pclk`` after the pin rises. A ``BOUND`` or table access that completes
-  before that edge ends with ``PSLVERR``.
-* ends so that the first transfer with its setup phase at the third rising
-  edge of ``pclk`` after the pin rises is served.
-* lets a table write whose request the core has already seen complete.
+  core's level again two ``pclk`` edges after the reset ends. When the core
+  has become held by then, a ``STATUS`` read decided at the fifth rising
+  edge of ``pclk`` after the pin rises, or later, shows ``STATUS.held`` at 1,
+  and a ``BOUND`` or table access decided before that edge ends with
+  ``PSLVERR``.
+* ends so that a transfer decided at the third rising edge of ``pclk`` after
+  the pin rises is served.
+* lets a table write or clear of ``rate_err`` that is waiting for the core
+  when the pin falls take effect in the core, although the transfer gets no
+  answer.
 
 Both together: every register and the core take their reset state, and the
 table contents are kept.

@@ -417,8 +417,9 @@ Every draw passes the bars (26 of 30 and 14 of 20). The 20 survivors are of
        transfer instead of at it. ``formal-draw-request-latency``, with 11
        core periods in each ``pclk`` period and a scripted master, gives
        5 ``pclk`` cycles for a table write and a read in the design and 6
-       with the mutant. The interface gives four to six, so no test of the
-       specification tells them apart.
+       with the mutant. Both hold ``pready`` low within the three to six
+       cycles that the interface gives, so no test of the specification
+       tells them apart.
    * - ``command_core == COMMAND_READ`` stuck at 1, ``smd_table_port.sv:105``
        (``seed2_smd_slice``: 27, ``seed2_smd_slice_lp``: 26)
      - listed, not decided
