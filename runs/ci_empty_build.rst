@@ -158,3 +158,13 @@ while the record run of 1.6 shared the machine.
 After the record run, the command on a clean clone of ``18bd0f2``, with
 the release digests of 1.6 in, passed in 14 minutes 50 seconds, while the
 release run of 1.6 shared the machine.
+
+With the testbench's narrowed APB output check after ``presetn`` and the
+interface's new wording, the command on a clean clone of ``6c3c823``, with
+the same environment and a new build folder, passed in 16 minutes
+55 seconds, while testbench runs shared the machine::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  bench        14 of 14 items passed, 63 s
+    PASS  mutants      2 of 2 items passed, 207 s
+    ci: every step passed

@@ -233,3 +233,9 @@ judged again.
 
 .. _signoff_1_6: signoff_1_6.rst
 .. _release_1_6: release_1_6.rst
+
+``apb_reset_check`` records the testbench runs with the APB output check
+narrowed to the two cycles after a ``presetn`` fall that the interface
+allows, on the RTL and on two planted faults in the register file.
+
+.. _apb_reset_check: apb_reset_check.rst
